@@ -1,0 +1,184 @@
+HYDRA-SME design review
+=======================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and a second set of cases was later worked out
+from the same two documents. Each row gives the failing case, its severity,
+the fix or the reason for none, and the test or run that covers it. Test
+names are runs of the block testbench (``hydra_tb``, by its ``+test=``
+argument) or of the pair testbench (``hydra_pair_tb``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - The second instance paired before the first one's tracker had ended
+       and excluded the pair of an earlier frame, or nothing in the first
+       frame.
+     - serious
+     - The sideband word carries the frame index modulo 8 and a pair bit;
+       pairing waits for the word of its own frame up to a programmed
+       timeout. CTRL.FIRST_OF_PLANE skips the wait.
+     - ``hydra_tb +test=pair``, ``hydra_pair_tb +test=pair``
+   * - DR-02
+     - Costs only grew, so after about 171 frames every lane saturated and
+       the best pair was chosen by index.
+     - serious
+     - After each update the cost of lane 0 is subtracted from every
+       survivor, in the RTL and the model.
+     - ``hydra_tb +test=tracking``
+   * - DR-03
+     - The first region after reset averaged undefined SRAM contents.
+     - serious
+     - A load flag, set by reset and by CTRL.LOAD, makes the next region
+       store the samples themselves.
+     - ``hydra_tb +test=misses`` (random macro contents at start)
+   * - DR-04
+     - The marker order followed the peak-list order, so a stent turning
+       through the flip angle read a displacement of 80 px and turned the
+       warp axis half a turn.
+     - serious
+     - Each lane scores both orders and keeps the cheaper; the hypothesis
+       stores the winning order and the warp axis follows it.
+     - ``hydra_tb +test=tracking``
+   * - DR-05
+     - Intensity-weighted centroids lost the sub-pixel offset on a bright
+       background and gave the wrong sign for dark markers.
+     - serious
+     - Weights are contrast over the lowest (bright) or highest (dark)
+       border pixel of the 5 x 5 window.
+     - ``hydra_tb +test=polarity``
+   * - DR-06
+     - A read's round trip of about 131 cycles slightly exceeded the
+       128-entry FIFO, stalling single-beat runs about 2% of the time.
+     - minor
+     - The 40,000-cycle write-back limit is stated for socket latency up to
+       120 cycles; the FIFO stays at 128 entries.
+     - ``hydra_tb +test=axi_errors`` (120-cycle latency)
+   * - DR-07
+     - A reset of one domain alone invented an AXI4-Lite access (write of 0
+       to address 0) or replayed the last one.
+     - serious
+     - While either reset is asserted, each domain's copy of the other's
+       toggle follows the live toggle; a core reset ends a caught access
+       with SLVERR.
+     - ``hydra_tb +test=reset_lite``, ``+test=reset_core``,
+       ``+test=reset_both``
+   * - DR-08
+     - With a synchronous reset, AXI4 valid outputs stayed high for two
+       cycles while the socket was already in reset.
+     - serious
+     - The reset synchronizer asserts at once and its output gates every
+       AXI4 valid and ready output; the socket is reset with the block.
+     - ``hydra_tb +test=reset_core`` (assertion at every edge in reset)
+   * - DR-09
+     - A frame without a pair wiped the tracker and warped with a zero axis
+       length.
+     - serious
+     - Such a frame keeps the hypotheses with the miss cost added, sends
+       its sideband word with the pair bit clear, skips the warp and sets
+       STATUS.MISS.
+     - ``hydra_tb +test=misses``
+   * - DR-10
+     - Crossings between core_clk and lite_clk were timed with no offset
+       between the clock pins, hiding up to 35 ps of divider delay.
+     - serious
+     - Paths between the two clocks carry 30 ps of extra setup and hold
+       uncertainty at both levels; the integration notes bound the offset.
+     - constraints, placed timing report of the inter-clock paths
+   * - DR-11
+     - A region base such as 0x0F80 put a row burst across a 4 KB page.
+     - minor
+     - REGION_BASE is aligned to 256 bytes (bits 7:0 are not stored).
+     - ``hydra_tb +test=registers``
+   * - DR-12
+     - A size or kernel written in mid-frame took effect in mid-frame.
+     - minor
+     - Frame settings are shadowed at tuser and back-end settings at the
+       back end's start.
+     - ``hydra_tb +test=registers``
+   * - DR-13
+     - The pair's port budgets absorbed the block's clock insertion delay.
+     - serious
+     - Port budgets at both levels count from the mean clock arrival at
+       hydra_sme's registers; the pair's configuration gives its budgets.
+     - early run of ``hydra_pair``; the whole pair run shows whether
+       sign-off reads that arrival
+   * - DR-14
+     - The cell setting, read as a ceiling, is 1.5 times too high.
+     - serious as reported
+     - No change: the setting is twice the estimate on purpose. The size
+       is held by the project's own count and the frozen outline.
+     - cell count in the runs table
+   * - DR-15
+     - Hold padding on 1,504 macro inputs was missing from the estimate.
+     - minor
+     - The macros' clock pins are taken about 40 ps ahead of their
+       registers, and 3,000 layout buffers are counted.
+     - clock tree run (next step)
+   * - DR-16
+     - Insertion delay and skew are not in the locked limits.
+     - minor
+     - No change: the project's own script measures both clocks, with
+       pending keys until met.
+     - clock tree run (next step)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A marker fades for one frame while two wire features fit the
+       spacing; only new pairs became hypotheses, so the false pair took
+       over for good.
+     - serious
+     - Every old hypothesis also competes unmatched at its cost plus the
+       miss cost; if one wins, the frame is a miss. Costs are renormalized
+       after every frame.
+     - ``hydra_tb +test=tracking``
+   * - R2-2
+     - A bright blob passes the determinant test when dark markers are
+       selected, and its centroid weights are all zero (0/0).
+     - serious
+     - A candidate needs a trace of the selected polarity's sign; a zero
+       weight sum gives the centre pixel.
+     - ``hydra_tb +test=polarity``
+   * - R2-3
+     - An asynchronous reset assertion reached flip-flops of running logic,
+       so a register could keep a mixture of old and new bits.
+     - serious
+     - Only the port gating sees the asynchronous assertion; two more
+       flip-flops take the reset into each domain, so every other
+       flip-flop sees it at a clock edge.
+     - ``hydra_tb +test=reset_lite``, ``+test=reset_both``
+   * - R2-4
+     - Full-scale samples rounded to 4096.0 and wrapped the Q12.4
+       accumulator to black.
+     - serious
+     - The 14-bit sample is shifted left two bits into Q12.4 exactly; the
+       largest value is 65532.
+     - ``hydra_tb +test=misses`` (full-scale area)
+   * - R2-5
+     - With more than 32 qualifying pairs, the table kept the first 32
+       tested and could drop the true pair.
+     - serious
+     - Pairs are ranked by their weaker peak; a full table replaces its
+       lowest rank, with stated tie rules.
+     - ``hydra_tb +test=misses``

@@ -1,0 +1,152 @@
+HYDRA-SME implementation plan
+=============================
+
+HYDRA-SME is hardened once as the flat block ``hydra_sme`` on ASAP7, with
+nine SRAM macros, and placed four times on the chip. The plane pair
+``hydra_pair`` holds two hardened instances abutted east to west. This
+document gives the clocking, the budgets, the floorplan and the derivation
+of the main sizes and margins. The function is defined in the HYDRA-SME
+specification and the ports and registers in the HYDRA-SME interface
+specification.
+
+Clocking
+--------
+
+============ ========= ========== =============================================
+clock        period    source     use
+============ ========= ========== =============================================
+core_clk     937.5 ps  port       processing, streams, AXI4 manager, registers
+lite_clk     1875 ps   port       AXI4-Lite slave, irq
+============ ========= ========== =============================================
+
+The core clock is four times the detector link's pixel rate, so one pixel
+every four cycles gives 266.7 Mpixel/s, which serves a 2048 x 2048 detector
+at 60 frames/s with about a million cycles of blanking a frame. lite_clk is
+divided by two outside the block from core_clk's source. Both clocks are
+created on their ports with aligned rising edges and timed together, so the
+AXI4-Lite hand-over needs no synchronizer. The divider can place lite_clk's
+edge up to 30 ps from core_clk's at the pins, so paths between the clocks
+carry 30 ps more uncertainty for setup and hold. The two trees are balanced
+against each other, because every transfer between them is timed with their
+skew.
+
+In scan shift both clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are
+1, and every port has 40% of the period outside the block.
+
+Timing budgets
+--------------
+
+The targets apply at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
+with 5% on-chip variation on cells and nets and 10% on the macros, whose
+Liberty views are typical only.
+
+=========================== ========== ========== ============= ============
+interface                   outside    inside     inside (ps)   uncertainty
+=========================== ========== ========== ============= ============
+stream and sideband         60%        40%        375           28 / 8 ps
+AXI4 manager                65%        35%        328           28 / 8 ps
+AXI4-Lite and irq           50%        50%        937.5         28 / 8 ps
+core_clk to lite_clk        \-         \-         \-            58 / 38 ps
+scan shift, every port      40%        60%        6,000         28 / 8 ps
+=========================== ========== ========== ============= ============
+
+The requirements give the stream and sideband 40% of the period each way.
+The block keeps its own side of each boundary within 40%, and the
+constraints give the outside 60%. Between two abutted instances the
+sending side's 40% and the receiving side's 40% leave 20% of the period,
+187.5 ps, for the skew between the instances and the seam. Port budgets
+count from the mean clock arrival at the registers, as the chip will time
+them, so the block's insertion delay does not eat into them.
+
+The AXI4 port has 328 ps inside the block, so every channel has a register
+slice at the south pins with no logic between pin and flip-flop but the
+reset gate on valid and ready outputs, and the 128-bit data reaches the
+warp and the region in the next cycle. The stream and sideband registers
+also sit at their pins. Every macro output is registered, and every
+multiply-add is split over two stages, so that the Hessian fits the period
+with SLVT cells on at most 35% of all cells.
+
+Clock trees
+-----------
+
+Both clock pins enter at the north edge, in the gap between the two macro
+groups. A trunk takes both clocks to the block's centre, from which balanced
+trees reach every register within 350 ps of the clock pin and within 80 ps
+of skew. Every macro input needs 50 ps of hold in the kit's model, which
+would take about 4,000 delay cells over the 1,504 macro inputs, so the
+macros' clock pins are taken from the tree about 40 ps ahead of the
+registers around them, and the macro paths' setup slack pays for it.
+
+Memories
+--------
+
+================== ===== ============== ===================================
+macro              count size (um)      use
+================== ===== ============== ===================================
+fakeram_256x128    4     16.72 x 84     one full-resolution line each
+fakeram_256x128    2     16.72 x 84     two half-resolution lines each
+fakeram7_256x256   2     33.25 x 84     region accumulator, rows 0-31 and
+                                        32-63
+fakeregfile_128x64 1     8.36 x 33.6    warp read FIFO, 1R1W
+================== ===== ============== ===================================
+
+A line-buffer word holds eight 16-bit pixels, so each full-resolution
+macro sees one read and one write every 32 cycles. Half-resolution lines
+are at most 1,024 pixels, 128 words, so two fit in one macro. A region row
+is 128 pixels of 16 bits, eight 256-bit words. The FIFO entry holds one
+read's destination, fractions and beat layout. The macros' area is
+14,294 um2.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1, sized at the first synthesis so that
+standard cells and macros fill 53% of the core, and fixed at RTL freeze::
+
+    core area  = (cell area + macro area) / 0.53
+    core width = sqrt(1.6 x core area)        core height = core width / 1.6
+
+All nine macros but the FIFO lie along the north edge, in R0 or MY so that
+their pins face the logic that uses them, with a channel in front of every
+pin edge for that macro's registers and hold buffers. The six line buffers
+stand north-west above the front end, and the two region macros north-east
+above the warp and region logic. The FIFO stands on the south edge beside
+the AXI4 pins. The north edge keeps a gap between the two macro groups for
+the AXI4-Lite, clock, reset, scan and interrupt pins. The AXI4 pins are on
+M5 along the middle of the south edge, under the warp. The stream and
+sideband pins are on M4 in a band below the macro row, at the same offsets
+on both edges, and the pass-through runs in that band, where no macro lies
+between the west and east pins. The tracker and pairing occupy the middle
+of the block. Signals route on M1 to M7; M8 and M9 carry power.
+
+Power grid
+----------
+
+The grid has M1 rails, M5 and M6 straps, and M8 and M9 straps that carry
+power only. The supply pins are the M9 straps. The macros are strapped on M5
+to their M4 supply pins. The static IR-drop limit of 3% per rail is shared
+out between the levels: 2% for the block's own grid and 1% for the pair's,
+since their drops add. For IR analysis each line buffer draws 1.8 mW, each
+region macro 3.0 mW and the FIFO 1.0 mW (estimates).
+
+Size
+----
+
+The plan's estimate was about 55,600 placed cells with 16 hypotheses, of
+which the tracker takes about 1,100 a lane. The hypothesis count is the
+parameter ``N_HYP`` (8 to 24), and is set from the first synthesis so that
+placed cells, with the buffers that layout adds, come nearest 50,000. The
+count, the choice and the resulting outline are recorded in the runs table.
+
+Rate and latency
+----------------
+
+The pass-through takes three cycles (input register, one stage, output
+register), within the four allowed. After a frame's last pixel the back end
+needs about 2,000 cycles before the warp starts, and the second instance of
+a plane waits about 2,000 more for the first one's sideband word. The warp
+issues 16,384 reads of 1.125 beats on average, about 18,400 cycles at one
+beat a cycle, and the last row's write-back adds about 100. The region is
+therefore written back about 22,500 cycles after the last pixel, against
+the limit of 40,000, for a socket that accepts a request and returns a beat
+every cycle with up to 120 cycles of latency.
