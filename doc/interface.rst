@@ -158,8 +158,10 @@ offset  register         access reset     fields
 
 ``kab`` is the Dxx coefficient at column offset ``a`` and row offset ``b``,
 and ``mab`` the Dxy coefficient, each a signed Q1.7 byte. BEST_A, BEST_B and
-COUNTS are written when the tracker ends; COUNTS.valid peaks when the
-centroids are taken.
+COUNTS are written when the tracker ends, COUNTS.valid peaks when the
+centroids are taken. BEST_A and BEST_B hold lane 0's markers also on a miss,
+and 0 when no lane is valid. COUNTS.pairs is the number of pairs in the
+table, at most 32.
 
 A write to an RW register honours the byte strobes. A write to STATUS
 clears each sticky bit written as 1 in a byte whose strobe is set. Writes
