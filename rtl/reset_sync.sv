@@ -1,0 +1,29 @@
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic gate_n,
+  output logic rst_n
+);
+
+  logic [1:0] clear_q;
+  logic [1:0] domain_q;
+
+  // clear at once, release on the clock
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      clear_q <= '0;
+    end else begin
+      clear_q <= {clear_q[0], 1'b1};
+    end
+  end
+
+  // take the release into the domain
+  always_ff @(posedge clk) begin
+    domain_q <= {domain_q[0], clear_q[1]};
+  end
+
+  assign gate_n = test_mode ? rst_in_n : clear_q[1];
+  assign rst_n = test_mode ? rst_in_n : domain_q[1];
+
+endmodule
