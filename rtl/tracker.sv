@@ -129,13 +129,6 @@ module tracker
   logic [N_HYP-1:0] load_cost;
   logic [N_HYP-1:0] invalidate;
   logic [COST_W-1:0] commit_cost;
-  logic [9:0] triple_disp;
-  logic [9:0] triple_len;
-  logic [9:0] triple_angle;
-
-  assign triple_disp = 10'(back_cfg.weight_disp) + {1'b0, back_cfg.weight_disp, 1'b0};
-  assign triple_len = 10'(back_cfg.weight_len) + {1'b0, back_cfg.weight_len, 1'b0};
-  assign triple_angle = 10'(back_cfg.weight_angle) + {1'b0, back_cfg.weight_angle, 1'b0};
 
   for (genvar lane = 0; lane < N_HYP; lane++) begin : g_lane
     logic shift_valid;
@@ -159,9 +152,6 @@ module tracker
       .weight_disp(back_cfg.weight_disp),
       .weight_len(back_cfg.weight_len),
       .weight_angle(back_cfg.weight_angle),
-      .triple_disp(triple_disp),
-      .triple_len(triple_len),
-      .triple_angle(triple_angle),
       .pair(bus_pair),
       .load_pair(load_pair[lane]),
       .load_shift(load_shift[lane]),

@@ -7,9 +7,6 @@ module tracker_lane
   input  logic [7:0] weight_disp,
   input  logic [7:0] weight_len,
   input  logic [7:0] weight_angle,
-  input  logic [9:0] triple_disp,
-  input  logic [9:0] triple_len,
-  input  logic [9:0] triple_angle,
   input  pair_t pair,
   input  logic load_pair,
   input  logic load_shift,
@@ -103,70 +100,30 @@ module tracker_lane
       dang <= angle_difference;
   end
 
-  // weighted cost: the products and the cost are reduced to a row of sums and a row of carries, which
-  // are registered and then added, so that neither stage holds a whole multiplier
-  localparam int SUM_W = 23;
-  localparam int ROWS = 20;
+  // weighted cost in two stages; a part of 65536 or more keeps only that fact in its top bit, which is enough to saturate the sum
+  logic [20:0] product_disp;
+  logic [19:0] product_length;
+  logic [19:0] product_angle;
+  logic [21:0] part_disp;
+  logic [20:0] part_rest;
+  logic [16:0] held_disp;
+  logic [16:0] held_rest;
+  logic [17:0] total;
 
-  logic [ROWS-1:0][SUM_W-1:0] rows;
-  logic [1:0][SUM_W-1:0] reduced;
-  logic [1:0][SUM_W-1:0] reduced_q;
-  logic [SUM_W-1:0] total;
+  assign product_disp = weight_disp * disp;
+  assign product_length = weight_len * dlen;
+  assign product_angle = weight_angle * dang;
+  assign part_disp = 22'(hypothesis_cost) + 22'(product_disp);
+  assign part_rest = 21'(product_length) + 21'(product_angle);
 
-  // one row for each base-4 digit of a distance, which picks none, one, two or three times its weight
-  function automatic logic [SUM_W-1:0] multiple(input logic [1:0] digit, input logic [7:0] weight, input logic [9:0] triple);
-    case (digit)
-      2'd1: return SUM_W'(weight);
-      2'd2: return SUM_W'(weight) << 1;
-      2'd3: return SUM_W'(triple);
-      default: return '0;
-    endcase
-  endfunction
-
-  always_comb begin
-    for (int k = 0; k < 7; k++)
-      rows[k] = multiple(2'(disp >> 2*k), weight_disp, triple_disp) << 2*k;
-    for (int k = 0; k < 6; k++) begin
-      rows[7+k] = multiple(dlen[2*k+:2], weight_len, triple_len) << 2*k;
-      rows[13+k] = multiple(dang[2*k+:2], weight_angle, triple_angle) << 2*k;
-    end
-    rows[19] = SUM_W'(hypothesis_cost);
+  always_ff @(posedge clk) begin
+    held_disp <= {part_disp[21:16] != 6'd0, part_disp[15:0]};
+    held_rest <= {part_rest[20:16] != 5'd0, part_rest[15:0]};
   end
 
-  // three rows to two at each level, 20 rows in seven levels; the sum stays below 2**23, so carries out of the top bit are dropped
-  always_comb begin
-    logic [ROWS-1:0][SUM_W-1:0] level;
-    logic [ROWS-1:0][SUM_W-1:0] next;
-    int count;
-    int kept;
-    level = rows;
-    count = ROWS;
-    for (int step = 0; step < 7; step++) begin
-      next = '0;
-      kept = 0;
-      for (int group = 0; group < ROWS / 3; group++)
-        if (3 * group + 2 < count) begin
-          next[kept] = level[3*group] ^ level[3*group+1] ^ level[3*group+2];
-          next[kept+1] = (level[3*group] & level[3*group+1] | level[3*group] & level[3*group+2] | level[3*group+1] & level[3*group+2]) << 1;
-          kept = kept + 2;
-        end
-      for (int row = 0; row < ROWS; row++)
-        if (row >= 3 * (count / 3) && row < count) begin
-          next[kept] = level[row];
-          kept = kept + 1;
-        end
-      level = next;
-      count = kept;
-    end
-    reduced = {level[1], level[0]};
-  end
+  assign total = 18'(held_disp) + 18'(held_rest);
 
   always_ff @(posedge clk)
-    reduced_q <= reduced;
-
-  assign total = reduced_q[0] + reduced_q[1];
-
-  always_ff @(posedge clk)
-    score <= total[SUM_W-1:16] != '0 ? 16'hFFFF : total[15:0];
+    score <= total[17:16] != 2'd0 ? 16'hFFFF : total[15:0];
 
 endmodule
