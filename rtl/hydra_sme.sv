@@ -1,7 +1,7 @@
 module hydra_sme
   import hydra_pkg::*;
 #(
-  parameter int N_HYP = 16
+  parameter int N_HYP = 8
 ) (
   input  logic          core_clk,
   input  logic          lite_clk,
