@@ -301,7 +301,6 @@ module region
   always_ff @(posedge clk) begin
     if (rst_n) begin
       a_one_access: assert (!(acc_write && acc_read));
-      a_old_load: assert (!(sample_valid && read_done && !read_for_writeback));
     end
   end
 

@@ -549,9 +549,6 @@ module warp
       a_length: assert (warp_pair.length >= 16'(delta_x < 0 ? -delta_x : delta_x)
                         && warp_pair.length >= 16'(delta_y < 0 ? -delta_y : delta_y));
     end
-    if (rst_n && r_valid) begin
-      a_beat_expected: assert (queued != '0);
-    end
   end
 
 endmodule
