@@ -56,6 +56,7 @@
   "bench": {
     "top": "hydra_tb",
     "files": [
+      "tb/frame_store.sv",
       "tb/hydra_tb.sv"
     ],
     "inc": [],
@@ -64,7 +65,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_lite",
+      "+test=reset_both",
+      "+test=axi_errors",
+      "+test=sizes",
+      "+test=border",
+      "+test=upstream",
+      "+test=tracking",
+      "+test=polarity",
+      "+test=misses",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",
