@@ -83,6 +83,18 @@ module hydra_sme
     .rst_n     (core_rst_sync_n)
   );
 
+  // the core reset also gates the lite ports, so its release must come on lite_clk
+  logic core_lite_gate_n;
+  logic core_lite_rst_n;
+
+  reset_sync u_core_lite_reset_sync (
+    .clk       (lite_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .gate_n    (core_lite_gate_n),
+    .rst_n     (core_lite_rst_n)
+  );
+
   reset_sync u_lite_reset_sync (
     .clk       (lite_clk),
     .rst_in_n  (lite_rst_n),
@@ -155,7 +167,7 @@ module hydra_sme
     .lite_gate_n         (lite_gate_n),
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
-    .core_gate_n         (core_gate_n),
+    .core_gate_n         (core_lite_gate_n),
     .scan_en             (scan_en),
     .s_axil_awaddr       (s_axil_awaddr),
     .s_axil_awvalid      (s_axil_awvalid),
