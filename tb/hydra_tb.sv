@@ -21,7 +21,7 @@ module hydra_tb;
 
   localparam int PROCESSED = 1 << 0, PAIR = 1 << 1;
   localparam int DRIVE1 = 1 << 4, DRIVE2 = 1 << 5, ABORT_BEFORE = 1 << 6;
-  localparam int OVERRUN = 1 << 8, RESET_BEFORE = 1 << 9, QUIET = 1 << 10;
+  localparam int OVERRUN = 1 << 8, RESET_BEFORE = 1 << 9, QUIET = 1 << 10, LOAD_PENDING = 1 << 11;
 
   localparam int ACTION_RESET_IN_STREAM = 1, ACTION_RESET_IN_WARP = 2;
   localparam int ACTION_READ_ERROR = 3, ACTION_WRITE_ERROR = 4;
@@ -38,6 +38,7 @@ module hydra_tb;
   localparam logic [31:0] STICKY = 32'hFA;
   localparam logic [31:0] BUSY = 32'h01, FRAME_DONE = 32'h02, MISS_BIT = 32'h04;
   localparam logic [31:0] RD_ERR = 32'h40, WR_ERR = 32'h80;
+  localparam logic [31:0] LOAD = 32'h100;
   localparam logic [1:0] OKAY = 2'b00, SLVERR = 2'b10;
 
   localparam int TOGETHER = 0, ADDRESS_FIRST = 1, DATA_FIRST = 2;
@@ -1046,6 +1047,8 @@ module hydra_tb;
       expect_register(REG_COUNTS, record(f, COUNTS), {name, " COUNTS"});
     end
     expect_register(REG_FRAME_COUNT, record(status_frame, FRAME_COUNT), {name, " FRAME_COUNT"});
+    expect_register(REG_CTRL, (record(status_frame, FLAGS) & LOAD_PENDING) ? LOAD : 0,
+                    {name, " CTRL.LOAD"}, LOAD);
 
     // warp reads
     if (ar_count != record(f, READS))
@@ -1312,6 +1315,164 @@ module hydra_tb;
     $display("CHECK W1C and irq done");
   endtask
 
+  // only a CTRL write with byte 1's strobe and bit 8 set requests a load
+  task automatic test_load_strobes();
+    logic [31:0] value;
+    expect_register(REG_CTRL, 32'h0, "load flag clear after the frames", LOAD);
+    value = shadow[1] | LOAD;
+    for (int n = 0; n < 4; n++) begin
+      if (n != 1) begin
+        write_register(REG_CTRL, value, 4'(1 << n));
+        expect_register(REG_CTRL, 32'h0, $sformatf("CTRL with strobe %0d alone keeps LOAD", n), LOAD);
+      end
+    end
+    write_register(REG_THRESHOLD, 32'h0000_0100);
+    write_register(12'h024, 32'h0000_0100, 4'h2);
+    expect_register(REG_CTRL, 32'h0, "bit 8 of other registers leaves LOAD", LOAD);
+    write_register(REG_CTRL, LOAD, 4'h2);
+    expect_register(REG_CTRL, LOAD, "CTRL with strobe 1 sets LOAD", LOAD);
+    write_register(REG_CTRL, 32'h0, 4'h2);
+    expect_register(REG_CTRL, LOAD, "writing 0 leaves LOAD", LOAD);
+    check_configuration("after the load requests");
+    $display("CHECK load requests done");
+  endtask
+
+  // data before address: the slave holds one write's data and takes the next only after it
+  task automatic test_write_data_held();
+    logic [31:0] first, second;
+    int edges;
+    first = 32'h0012_0F0F;
+    second = 32'h0000_3C3C;
+    settle();
+    s_axil_wdata = first;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge lite_clk);
+      edges++;
+    end while (!s_axil_wready && edges < 20);
+    settle();
+    s_axil_wdata = second;
+    repeat (6) begin
+      @(posedge lite_clk);
+      if (s_axil_wready) fail("write data held", "wready high while a write's data waits for its address");
+    end
+    settle();
+    s_axil_awaddr = REG_THRESHOLD;
+    s_axil_awvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    write_open = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge lite_clk);
+      edges++;
+    end while (!s_axil_awready && edges < 20);
+    settle();
+    s_axil_awvalid = 1'b0;
+    edges = 0;
+    do begin
+      @(posedge lite_clk);
+      edges++;
+    end while (!(s_axil_bvalid && s_axil_bready) && edges < 20);
+    settle();
+    write_open = 1'b0;
+    s_axil_bready = 1'b0;
+    edges = 0;
+    do begin
+      @(posedge lite_clk);
+      edges++;
+    end while (!s_axil_wready && edges < 20);
+    settle();
+    s_axil_wvalid = 1'b0;
+    s_axil_awaddr = 12'h028;
+    s_axil_awvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    write_open = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge lite_clk);
+      edges++;
+    end while (!s_axil_awready && edges < 20);
+    settle();
+    s_axil_awvalid = 1'b0;
+    edges = 0;
+    do begin
+      @(posedge lite_clk);
+      edges++;
+    end while (!(s_axil_bvalid && s_axil_bready) && edges < 20);
+    settle();
+    write_open = 1'b0;
+    s_axil_bready = 1'b0;
+    if (edges >= 20) fail("write data held", "the second write has no response");
+    shadow_write(REG_THRESHOLD, first, 4'hF);
+    shadow_write(12'h028, second, 4'hF);
+    check_configuration("two writes with their data first");
+    $display("CHECK write data held done");
+  endtask
+
+  // in test mode each reset input acts at once, with no synchronizer
+  task automatic test_mode_resets();
+    logic [31:0] data;
+    write_register(REG_THRESHOLD, 32'h0000_0ABC);
+    repeat (4) @(posedge lite_clk);
+    settle();
+    test_mode = 1'b1;
+    repeat (4) @(posedge lite_clk);
+
+    // a lite reset with a write response waiting
+    settle();
+    s_axil_awaddr = REG_THRESHOLD;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = 32'h0000_0DEF;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b0;
+    write_open = 1'b1;
+    for (int n = 0; n < 20 && !s_axil_bvalid; n++) begin
+      bit address_taken, data_taken;
+      @(posedge lite_clk);
+      address_taken = s_axil_awvalid && s_axil_awready;
+      data_taken = s_axil_wvalid && s_axil_wready;
+      settle();
+      if (address_taken) s_axil_awvalid = 1'b0;
+      if (data_taken) s_axil_wvalid = 1'b0;
+    end
+    if (!s_axil_bvalid) fail("test mode lite reset", "no write response before the reset");
+    shadow_write(REG_THRESHOLD, 32'h0000_0DEF, 4'hF);
+    lite_rst_n = 1'b0;
+    #(period_ns / 4.0);
+    if (s_axil_bvalid) fail("test mode lite reset", "bvalid stays high as the reset falls");
+    repeat (8) @(posedge lite_clk);
+    settle();
+    lite_rst_n = 1'b1;
+    write_open = 1'b0;
+    repeat (8) begin
+      @(posedge lite_clk);
+      if (s_axil_bvalid) fail("test mode lite reset", "the abandoned write response returns");
+    end
+    check_configuration("test mode lite reset keeps the configuration");
+
+    // a core reset
+    settle();
+    core_rst_n = 1'b0;
+    #(period_ns / 4.0);
+    if (s_axil_awready || s_axil_wready || s_axil_arready)
+      fail("test mode core reset", "a lite ready stays high as the reset falls");
+    repeat (16) @(posedge core_clk);
+    settle();
+    core_rst_n = 1'b1;
+    reset_shadow();
+    repeat (4) @(posedge lite_clk);
+    read_register(REG_THRESHOLD, data);
+    if (data !== 32'h0) fail("test mode core reset", $sformatf("THRESHOLD %h after the reset", data));
+    expect_register(REG_CTRL, LOAD, "test mode core reset sets the load flag");
+    settle();
+    test_mode = 1'b0;
+    repeat (4) @(posedge lite_clk);
+    $display("CHECK test mode resets done");
+  endtask
+
   // a reset caught in every core cycle of one access
   task automatic reset_sweep(input bit core, input bit lite);
     string kind_name;
@@ -1464,7 +1625,10 @@ module hydra_tb;
     case (test_name)
       "reset_core": test_resets(1'b1, 1'b0);
       "reset_lite": test_resets(1'b0, 1'b1);
-      "reset_both": test_resets(1'b1, 1'b1);
+      "reset_both": begin
+        test_resets(1'b1, 1'b1);
+        test_mode_resets();
+      end
       "registers": begin
         bit skip;
         test_registers();
@@ -1473,6 +1637,9 @@ module hydra_tb;
         run_frame(1, skip);
         keep_status = 1'b0;
         test_w1c();
+        run_frames(2, frame_total - 1);
+        test_load_strobes();
+        test_write_data_held();
       end
       "workload", "axi_errors", "sizes", "border", "upstream", "tracking", "polarity", "misses":
         run_frames(0, frame_total - 1);

@@ -41,6 +41,7 @@ LOAD_USED = 1 << 7
 OVERRUN = 1 << 8
 RESET_BEFORE = 1 << 9
 QUIET = 1 << 10
+LOAD_PENDING = 1 << 11
 
 # actions that the bench takes during a frame
 ACTION_NONE = 0
@@ -55,6 +56,8 @@ HASH_PRIME = 0x100000001B3
 MASK64 = (1 << 64) - 1
 
 KERNEL = sc.KERNEL_FULL
+# a wider kernel whose k20 - k02 has its low bits clear
+KERNEL_WIDE = sc.derivative_kernels(1.3, 100)
 BASE_FRAME = 0x10000FC0
 BASE_SCRATCH = 0x18000000
 BASE_REGION = 0x20000000
@@ -193,6 +196,8 @@ class Case:
         record[READ_HASH_LO], record[READ_HASH_HI] = HASH_START & 0xFFFFFFFF, HASH_START >> 32
         if quiet:
             flags |= QUIET
+        if self.model.load_flag:
+            flags |= LOAD_PENDING
         if result.processed:
             flags |= PROCESSED
             flags |= PAIR if result.pair_found else MISS
@@ -239,7 +244,7 @@ class Case:
         record[PIXEL_OFFSET] = len(self.pixels)
         for row in rows:
             self.pixels.extend(row)
-        record[FLAGS] = OVERRUN
+        record[FLAGS] = OVERRUN | (LOAD_PENDING if self.model.load_flag else 0)
         record[FRAME_BASE] = BASE_SCRATCH
         record[FRAME_STRIDE] = stride_for(len(rows[0]))
         record[FRAME_COUNT] = self.model.frame_counter & 0xFFFF
@@ -338,6 +343,21 @@ def avoids(result, word):
 def holds_pair(result, first, second):
     lane = result.hypotheses[0]
     return result.pair_found and near(lane.ax, lane.ay, first) and near(lane.bx, lane.by, second)
+
+
+def strongest_window(cfg, rows, scale):
+    """Strength of the strongest window of one scale that passes the trace test."""
+    image = hm.pixels(rows)
+    if scale == hm.SCALE_HALF:
+        found = hm.detect(hm.half_resolution(image), cfg.kernel_half, cfg.norm_shift_half, -1,
+                          cfg.polarity)
+    else:
+        found = hm.detect(image, cfg.kernel_full, cfg.norm_shift_full, -1, cfg.polarity)
+    return max(strength for _, _, strength in found)
+
+
+def valid_peaks(result):
+    return sum(1 for peak in result.peaks if peak.valid)
 
 
 # cases
@@ -573,6 +593,47 @@ def case_tracking():
             expect(result.miss and len(result.pairs) >= 1, "fade frame is a miss")
         else:
             expect(holds_pair(result, first, second), f"fade sequence frame {n}")
+
+    # a moved pair at the track's angle against a closer one turned by 60 degrees
+    width, height = 64, 32
+    cfg = base_config(width, height, weight_disp=1, weight_len=0, weight_angle=255,
+                      miss_cost=40000, spacing_min=18, spacing_max=28)
+    case.core_reset(cfg)
+    first, second = (18.3, 10.4), (38.6, 20.9)
+    case.add_frame(markers(scene(width, height, seed=760), [first, second]).frame(),
+                   note="track at 29 degrees")
+    moved = [(first[0] + 10.0, first[1] + 2.0), (second[0] + 10.0, second[1] + 2.0)]
+    turned = list(rotated((28.45, 15.65), 11.4, -30))
+    result = case.add_frame(markers(scene(width, height, seed=761), moved + turned).frame(),
+                            note="the angle outweighs the displacement")
+    expect(holds_pair(result, *moved), "the pair at the track's angle wins")
+
+    # with all weights zero both orders cost the same, and the straight one is taken
+    cfg = base_config(width, height, weight_disp=0, weight_len=0, weight_angle=0,
+                      miss_cost=400, spacing_min=12, spacing_max=40)
+    case.core_reset(cfg)
+    for n in range(2):
+        first, second = (16.2 + 2 * n, 9.3), (40.7, 21.4 - 2 * n)
+        result = case.add_frame(markers(scene(width, height, seed=770 + n),
+                                        [first, second]).frame(), note="zero weights")
+        expect(holds_pair(result, first, second), "straight order on a tie")
+
+    # three lanes from a triangle of markers; the moved triangle is scored against each
+    cfg = base_config(width, height, weight_disp=255, weight_len=0, weight_angle=0,
+                      miss_cost=60000, spacing_min=12, spacing_max=30)
+    case.core_reset(cfg)
+    generator = random.Random(11)
+    triangle = [(14.2 + generator.uniform(-1, 1), 8.3 + generator.uniform(-1, 1)),
+                (34.6 + generator.uniform(-1, 1), 9.1 + generator.uniform(-1, 1)),
+                (24.1 + generator.uniform(-1, 1), 24.7 + generator.uniform(-1, 1))]
+    result = case.add_frame(markers(scene(width, height, seed=1711), triangle).frame(),
+                            note="triangle, three lanes")
+    expect(sum(1 for lane in result.hypotheses if lane.valid) == 3, "three lanes")
+    shift = (generator.uniform(-1.5, 1.5), generator.uniform(-1.5, 1.5))
+    moved = [(x + shift[0], y + shift[1]) for x, y in triangle]
+    result = case.add_frame(markers(scene(width, height, seed=1761), moved).frame(),
+                            note="triangle moved by a pixel")
+    expect(result.pair_found, "moved triangle pair")
     return case
 
 
@@ -657,6 +718,49 @@ def case_misses():
     frame = scene(width, height, seed=912)
     markers(frame, [first, second])
     result = case.add_frame(frame.frame(), note="after the overrun")
+
+    # the threshold at the strongest window and one below it, one scale at a time;
+    # without a shift a one-LSB strength error moves the peak count
+    for scale in (hm.SCALE_FULL, hm.SCALE_HALF):
+        shifts = (0, 31) if scale == hm.SCALE_FULL else (31, 0)
+        exact = base_config(32, 16, kernel_full=KERNEL_WIDE, kernel_half=KERNEL_WIDE,
+                            norm_shift_full=shifts[0], norm_shift_half=shifts[1])
+        frame = scene(32, 16, seed=1300 + scale)
+        frame.add_marker(15.3, 7.6, 600.0, 1.2)
+        frame.add_marker(16.1, 7.9, 300.0, 2.0)
+        rows = frame.frame()
+        strongest = strongest_window(exact, rows, scale)
+        for threshold in (strongest - 1, strongest):
+            case.configure(dataclasses.replace(exact, threshold=threshold))
+            result = case.add_frame(rows, note=f"scale {scale} threshold {threshold}")
+            expect(valid_peaks(result) == int(threshold < strongest), "threshold at the strength")
+
+    # 29 peaks, so that centroid entry 28 is used and must hold; every pair includes it
+    crowd = base_config(64, 48, nms_radius=2, spacing_min=40, spacing_max=70)
+    case.core_reset(crowd)
+    frame = scene(64, 48, seed=930)
+    cluster = [(4.4 + 5.0 * column, 4.3 + 5.0 * row) for row in range(4) for column in range(7)]
+    far = (57.6, 41.3)
+    markers(frame, cluster + [far])
+    result = case.add_frame(frame.frame(), note="29 peaks")
+    expect(valid_peaks(result) == 29 and result.peaks[28].x == 16 * 58,
+           "entry 28 holds the far peak")
+    lane = result.hypotheses[0]
+    expect(result.pair_found and (near(lane.ax, lane.ay, far) or near(lane.bx, lane.by, far)),
+           "the pair ends at entry 28")
+
+    # 40 peaks of random strength: later ones replace the weakest entry
+    spread = base_config(64, 48, nms_radius=2, spacing_min=14, spacing_max=16)
+    case.configure(spread)
+    generator = random.Random(1)
+    frame = scene(64, 48, seed=1501)
+    for row in range(5):
+        for column in range(8):
+            x = 4.3 + 7.6 * column + generator.uniform(-0.4, 0.4)
+            y = 4.2 + 9.6 * row + generator.uniform(-0.4, 0.4)
+            frame.add_marker(x, y, generator.uniform(900.0, 2600.0), 1.2)
+    result = case.add_frame(frame.frame(), note="40 peaks for 32 entries")
+    expect(valid_peaks(result) == 32 and len(result.pairs) < 32, "weakest entries replaced")
     return case
 
 
@@ -681,6 +785,13 @@ def case_registers():
     frame = markers(scene(32, 16, seed=1001), [(8.3, 7.4), (24.1, 8.6)])
     result = case.add_frame(frame.frame(), note="new size and threshold")
     expect(result.miss and not any(peak.valid for peak in result.peaks), "new threshold")
+
+    # a disabled frame with markers that would pair
+    disabled = base_config(32, 16, enable=False)
+    case.configure(disabled)
+    frame = markers(scene(32, 16, seed=1002), [(8.3, 7.4), (24.1, 8.6)])
+    result = case.add_frame(frame.frame(), note="disabled")
+    expect(not result.processed, "disabled frame")
     return case
 
 
