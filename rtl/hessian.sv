@@ -164,6 +164,6 @@ module hessian
     end
   end
 
-  a_slots_apart : assert property (@(posedge clk) disable iff (!rst_n) !(full_turn && half_valid));
+  a_slots_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(full_turn && half_valid));
 
 endmodule

@@ -43,3 +43,57 @@ scheme = "reset"
 from = ["core_rst_n", "lite_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each taken into its domain by its own synchronizer in each instance"
+
+# port budgets follow from the block's: they count from the mean clock arrival at hydra_sme's registers
+[[timing.port]]
+name = ["s_pix_*", "s_side_*", "m_pix_*", "m_side_*"]
+modes = ["func"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2.0
+
+[[timing.port]]
+name = ["west_m_axi_*", "east_m_axi_*"]
+modes = ["func"]
+input_pct = [0, 65]
+output_pct = [0, 65]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["west_s_axil_*", "east_s_axil_*", "west_irq", "east_irq"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# the pair's own cells are port buffers only until it is placed, so the drivers' library is named here
+[[corner]]
+name = "SS"
+extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz"]
+
+[[corner]]
+name = "TT"
+extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz"]
+
+[[corner]]
+name = "FF"
+extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz"]
