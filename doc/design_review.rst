@@ -28,7 +28,7 @@ First review
      - The sideband word carries the frame index modulo 8 and a pair bit;
        pairing waits for the word of its own frame up to a programmed
        timeout. CTRL.FIRST_OF_PLANE skips the wait.
-     - ``hydra_tb +test=pair``, ``hydra_pair_tb +test=pair``
+     - ``hydra_tb +test=upstream``, ``hydra_pair_tb +test=pair``
    * - DR-02
      - Costs only grew, so after about 171 frames every lane saturated and
        the best pair was chosen by index.
@@ -99,13 +99,13 @@ First review
      - A region base such as 0x0F80 put a row burst across a 4 KB page.
      - minor
      - REGION_BASE is aligned to 256 bytes (bits 7:0 are not stored).
-     - ``hydra_tb +test=registers``
+     - ``hydra_tb +test=registers`` (REGION_BASE bits 7:0 read back as 0)
    * - DR-12
      - A size or kernel written in mid-frame took effect in mid-frame.
      - minor
      - Frame settings are shadowed at tuser and back-end settings at the
        back end's start.
-     - ``hydra_tb +test=registers``
+     - ``hydra_tb +test=registers`` (sizes written in mid-frame wait for the next tuser)
    * - DR-13
      - The pair's port budgets absorbed the block's clock insertion delay.
      - serious

@@ -132,11 +132,19 @@ region macro 3.0 mW and the FIFO 1.0 mW (estimates).
 Size
 ----
 
-The plan's estimate was about 55,600 placed cells with 16 hypotheses, of
+The first estimate was about 55,600 placed cells with 16 hypotheses, of
 which the tracker takes about 1,100 a lane. The hypothesis count is the
-parameter ``N_HYP`` (8 to 24), and is set from the first synthesis so that
-placed cells, with the buffers that layout adds, come nearest 50,000. The
-count, the choice and the resulting outline are recorded in the runs table.
+parameter ``N_HYP`` (8 to 24), set from the first synthesis so that placed
+cells, with the buffers that layout adds, come nearest 50,000.
+
+The first synthesis counted 84,813 cells at 16 hypotheses and 70,433 at 8.
+Each register brings an inverter, because ASAP7's scan flip-flops have only
+an inverted output and registers keep their polarity, and a tracker lane
+takes about 1,700 cells. ``N_HYP`` is therefore 8, the count nearest the
+plan. The standard cells take 10,682 um2 at synthesis. With 0.073 um2 more
+for each of the 17,032 scan flip-flops, 10% for layout buffers and the
+14,294 um2 of macros, 53% utilization gives a core of 287.658 x 179.820 um
+and a die of 289.818 x 181.980 um. This outline is fixed at RTL freeze.
 
 Rate and latency
 ----------------

@@ -219,7 +219,7 @@ step. ``x`` and ``y`` fit 18 bits signed.
 Tracker
 -------
 
-The tracker keeps ``N_HYP`` hypotheses (16, set at synthesis), each with a
+The tracker keeps ``N_HYP`` hypotheses (8, set at synthesis), each with a
 valid bit, markers A and B, length ``L``, angle ``theta`` and a 16-bit
 cost. A core reset invalidates them all. With ``P`` pairs in the table,
 the update builds a list of candidate hypotheses.

@@ -33,6 +33,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 check_setup -verbose > $reports/place_check_setup.rpt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $reports/place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
+
+# transfers between the two clocks, with their extra uncertainty
+report_checks -path_delay min_max -from [get_clocks core_clk] -to [get_clocks lite_clk] -format full_clock_expanded -digits 1 > $reports/place_core_to_lite.rpt
+report_checks -path_delay min_max -from [get_clocks lite_clk] -to [get_clocks core_clk] -format full_clock_expanded -digits 1 > $reports/place_lite_to_core.rpt
+
 report_wns -digits 1 > $reports/place_wns.rpt
 report_tns -digits 1 >> $reports/place_wns.rpt
 report_failing_paths -format tsv -file $reports/place_failing.tsv

@@ -1,0 +1,6 @@
+run,commit,stage,n_hyp,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,notes
+r01-first-synthesis,bbb971d,synthesis,16,86400,27200.9,,,,,,,first synthesis of the whole RTL; 18953 registers
+r02-slim-pair-table,d96fe65,synthesis,16,84813,26966.4,,-624.6,-216680.2,,,,pair table holds indices; estimate before any repair
+r03-first-placement,d96fe65,global placement,16,89816,29179.2,51.5,-240.6,-1447.7,,,,core reset gate to lite readies; tracker lanes -40 ps next
+r04-eight-hypotheses,48ec25e,synthesis,8,70433,24976.2,,,,,,,N_HYP set to 8
+r05-placement,ca21a42,global placement,8,73742,26955.5,52.1,10.5,0.0,-8.0,,,lite-clocked core reset gate; setup repaired from -53.6 ps; hold with ideal clocks

@@ -1,0 +1,85 @@
+# HYDRA-SME
+
+HYDRA-SME is the stent-marker tracking and enhancement block of a cardiac
+angiography image processor. It takes a live pixel stream, finds blob-like
+markers with Hessian filters at two scales, pairs them, tracks the stent's
+two markers from frame to frame with a saturating Viterbi cost, and
+accumulates a motion-compensated 128 x 64 region of the stented segment in
+a frame store over a 128-bit AXI4 manager. It is hardened on ASAP7 with a
+1066.7 MHz core clock and nine SRAM macros, and the chip places it four
+times: two abutted instances for each plane of a biplane C-arm.
+
+![hydra_sme after global placement](doc/images/hydra_sme_placed.png)
+
+*hydra_sme after global placement (run r05): six line-buffer SRAMs and the
+two region SRAMs along the north edge, the read FIFO on the south edge by
+the AXI4 pins, stream pins mirrored on the west and east edges.*
+
+## Status
+
+The block is at its trial netlist: the RTL, the reference model, the
+testbenches, the constraints and the flow through global placement are in
+place, and the function checks of the sign-off pass. The clock tree,
+routing, GDS, hand-off views and the whole sign-off run are not done yet,
+so the design is **not signed off**. Open items are listed in
+`signoff/pending`. The figures below come from commit `ca21a42`.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| pixel rate | at least 266.6 Mpixel/s | 266.67 Mpixel/s | bench, workload run |
+| stream pass-through | at most 4 cycles | 3 cycles | bench |
+| region write-back after last pixel | at most 40,000 cycles | 18,858 cycles | bench |
+| setup at SS, 937.5 ps, 28 ps uncertainty, 5% OCV | slack at least 0 | +10.5 ps after global placement, ideal clocks | run r05 |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | not measured yet (no clock tree) | |
+| SLVT share | at most 35% of cells | 22.2% | run r05 |
+| starting utilization | 53% | 52.1% after placement | run r05 |
+| placed cells | about 50,000 | 73,742 (N_HYP = 8) | run r05 |
+| insertion delay, both clocks | at most 350 ps | not built yet | |
+| clock skew | within 80 ps | not built yet | |
+| static IR drop | at most 3% per rail (2% in the block) | not analysed yet | |
+| Liberty boundary timing against extracted | within 10 ps | views not built yet | |
+| coverage of lines and branches | at least 90% | 99.5% and 99.0% | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off mutants |
+
+The cell count exceeds the plan's estimate; `runs/hypothesis_count.rst`
+explains why and how the hypothesis count was chosen.
+
+## Building and testing
+
+The test command is
+
+    make ci
+
+which runs the reference model's unit tests, the sign-off command's
+design, bench, coverage and mutant checks of both levels, a four-state
+reset simulation, synthesis, floorplan and global placement of
+`hydra_sme`, the checks of the placed design and its floorplan,
+equivalence of the placed netlist with the RTL, and the early sign-off of
+both levels. It ends with a line `N passed, N failed` and takes about
+fifteen minutes on 15 cores. `.ci/run` installs what it needs and calls it.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make equiv`,
+`make measure` (utilization and SLVT share), `make picture` (the layout
+picture above) and `make synth-pair`. Each stage saves its database under
+`build/` and is redone only when the content of its inputs changes.
+
+The project needs the installed sign-off command `signoff`, OpenROAD,
+Yosys, Verilator, Python 3.11 with pytest (and Pillow for the picture),
+and the synthesis, layout, simulation and equivalence programs named in
+`tools/README.rst`, together with the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | the specification, the interface specification, the implementation plan, the integration notes and the design review |
+| `rtl/` | the SystemVerilog RTL of `hydra_sme` and `hydra_pair`, one module per file |
+| `macros/`, `sim/` | simulation models of the three SRAM macros and of the clock-gate cell |
+| `model/` | the bit-exact reference model, its scene builder and its unit tests |
+| `tb/`, `tests/` | the testbenches, the frame-store model, and the case generator with its generated cases |
+| `constraints/` | SDC for both levels, modes func and shift |
+| `flow/`, `scripts/` | floorplan, grid, scan and placement scripts; checks and measurements of the placed design |
+| `tools/` | everything specific to the synthesis, layout, simulation and equivalence programs |
+| `signoff/` | the locked limits, the sign-off configuration of each level and the open items |
+| `runs/` | the table of runs and the records of the runs that decided something |
