@@ -185,25 +185,30 @@ with the frame size of the frame that ended.
 Where requests meet
 -------------------
 
-=========================================== ================================
-requests in one cycle                       outcome
-=========================================== ================================
-AXI4-Lite write and read both pending        the write is served first
-register write and the shadow copy           the copy takes the value from
-                                             before the write
-STATUS clear and a hardware set of that bit  the bit is set
-CTRL.LOAD write and the warp's start         the warp takes the flag as it
-                                             was; the write sets it again
-sideband word arrives and the wait times out the word is taken
-two sideband words before the wait           the later one is kept
-full- and half-resolution candidate of one   the full-resolution candidate is
-pixel                                        applied first
-write-back and warp reads on the AXI4 port   their order is free; the region
-                                             must not overlap the frame in
-                                             the frame store
-a frame ends while the back end runs         the frame is not processed
-                                             (STATUS.OVERRUN)
-=========================================== ================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - requests in one cycle
+     - outcome
+   * - AXI4-Lite write and read both pending
+     - the write is served first
+   * - register write and the shadow copy
+     - the copy takes the value from before the write
+   * - STATUS clear and a hardware set of that bit
+     - the bit is set
+   * - CTRL.LOAD write and the warp's start
+     - the warp takes the flag as it was; the write sets it again
+   * - sideband word arrives as the wait times out
+     - the word is taken
+   * - two sideband words before the wait
+     - the later one is kept
+   * - full- and half-resolution candidate of one pixel
+     - the full-resolution candidate is applied first
+   * - write-back and warp reads on the AXI4 port
+     - their order is free; the region must not overlap the frame in the frame store
+   * - a frame ends while the back end runs
+     - the frame is not processed (STATUS.OVERRUN)
 
 AXI4-Lite transfers
 -------------------

@@ -1,0 +1,97 @@
+HYDRA-SME verification
+======================
+
+The RTL is held to the reference model, which implements the HYDRA-SME
+specification untimed and bit for bit. The block testbench ``hydra_tb``
+was written from the specification alone, and compares every sideband
+word, every write-back burst, the read sequence and the status registers
+of each frame with the model's results, which the case generator writes to
+``tests/cases``.
+
+Testbench runs
+--------------
+
+=============== ==============================================================
+run             what it checks beyond the per-frame comparison
+=============== ==============================================================
+workload        frames at exactly one pixel every four cycles; prints the
+                pixel rate, the pass-through latency and the write-back time
+reset_core      core reset in mid-stream and in mid-warp with the frame store
+                reset too, swept over the cycles of an AXI4-Lite access;
+                AXI4 valid and ready outputs low at every edge in reset
+reset_lite      lite reset after odd and even numbers of accesses, swept over
+                an access; configuration kept, no access invented or replayed
+reset_both      both resets together; test-mode resets act at once
+axi_errors      read and write error responses, 30% stalls, 120-cycle latency
+sizes           32 x 16 and 2048 x 16 frames, a tuser in mid-frame
+border          markers two pixels from each edge, sources clamped at all edges
+upstream        the upstream word of the same frame, on the first frame after
+                reset too; stale and missing words end in the timeout
+tracking        costs that would saturate without renormalization; markers
+                whose peak-list order flips; a marker that fades for one frame
+                while two wire features fit the spacing
+polarity        bright and dark markers on bright and dark backgrounds; blobs
+                of the other polarity are not taken
+misses          frames with no, one and two distant peaks; the first region
+                after reset over random SRAM contents and after a load
+                request; full-scale pixels; more than 32 qualifying pairs;
+                thresholds at a window's exact strength
+registers       reset values, strobes, W1C, SLVERR, channel orders, settings
+                written in mid-frame
+=============== ==============================================================
+
+The pair testbench ``hydra_pair_tb`` runs one plane through both instances:
+the east instance excludes the west instance's pair on the same frame, and
+times out when the west instance is disabled.
+
+The sign-off command's function checks pass on commit 29a4ce2: all twelve
+runs in 28 to 31 seconds, 99.5% of lines and 99.0% of branches covered, and
+29 of 30 mutants caught over all modules and 19 of 20 in control logic. The
+two survivors cannot change an output. A FIFO write clock inverted writes
+half a cycle early to a slot that the warp never reads in the same cycle,
+because it stops at 128 reads in flight. The back-end sequencer's
+``warp_start`` without a reset differs only in the first cycle of reset,
+whose readers are reset by the same signal.
+
+Checks of the project's own
+---------------------------
+
+Each was seen to fail once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - check
+     - what it holds
+     - failure seen on
+   * - ``scripts/check_floorplan.tcl``
+     - utilization, aspect, keep-outs, pin sides and mirrored offsets, macro
+       places and orientation, chains, routing layers
+     - a DEF with ``m_pix_tdata[3]`` moved by 0.192 um; a reset synchronizer
+       swapped for a scan flip-flop
+   * - ``scripts/check_placed.tcl``
+     - constraints that match nothing, unconstrained endpoints, illegal
+       macros, unconnected supply pins
+     - an SDC naming a missing port; an SDC without the AXI4 output delays;
+       two overlapping macros; a cell taken off VDD
+   * - ``scripts/measure_slvt.py``
+     - SLVT share at most 35%
+     - the limit set to 10%
+   * - ``tb/reset_xcheck_tb.sv``
+     - no control output unknown in and after reset, in four-state
+       simulation
+     - a stream valid output left undriven in a copy of the RTL
+   * - ``hydra_tb``
+     - every result against the model
+     - one corrupted expected value for each kind of record; stub designs
+       with a wrong response or latency
+
+Not run yet
+-----------
+
+Gate-level simulation, equivalence of the final netlist, the crossing check
+and every layout check wait for the routed block. The reset scheme's
+protection against a partly seen asynchronous assertion is structural, so
+RTL simulation cannot show it; the crossing check of the routed netlist
+will hold the reset inputs to their synchronizers.
