@@ -11,3 +11,4 @@ routed. The records below explain the runs that decided something.
 - ``hypothesis_count.rst``: the first syntheses and the choice of N_HYP.
 - ``first_placement.rst``: the reset gate on the AXI4-Lite ready outputs.
 - ``placement.rst``: the placed block at eight hypotheses.
+- ``signoff_excerpts.rst``: lines of the sign-off reports behind the README.
