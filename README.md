@@ -56,7 +56,7 @@ reset simulation, synthesis, floorplan and global placement of
 `hydra_sme`, the checks of the placed design and its floorplan,
 equivalence of the placed netlist with the RTL, and the early sign-off of
 both levels. It ends with a line `N passed, N failed` and takes about
-fifteen minutes on 15 cores. `.ci/run` installs what it needs and calls it.
+eleven minutes on 15 cores from a clean clone. `.ci/run` installs what it needs and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make equiv`,
 `make measure` (utilization and SLVT share), `make picture` (the layout
