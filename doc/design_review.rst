@@ -164,9 +164,9 @@ Second review
      - An asynchronous reset assertion reached flip-flops of running logic,
        so a register could keep a mixture of old and new bits.
      - serious
-     - Only the port gating sees the asynchronous assertion; two more
-       flip-flops take the reset into each domain, so every other
-       flip-flop sees it at a clock edge.
+     - Only the port gating sees the asynchronous assertion; a plain
+       two-stage synchronizer takes the reset input into each domain, so
+       every other flip-flop sees it assert and release at a clock edge.
      - ``hydra_tb +test=reset_lite``, ``+test=reset_both``
    * - R2-4
      - Full-scale samples rounded to 4096.0 and wrapped the Q12.4

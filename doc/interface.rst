@@ -235,13 +235,15 @@ core_rst_n   low    16 core_clk cycles  all core_clk logic, including the
 lite_rst_n   low    8 lite_clk cycles   the AXI4-Lite slave and ``irq``
 ============ ====== =================== =====================================
 
-Each reset input has its own synchronizer. Its first two flip-flops clear
-at once when the input falls and release on the clock; their output holds
-the port's outputs quiet. Two more flip-flops take that output into the
-domain, so that every other flip-flop sees reset assert and release only
-at a clock edge. This avoids a register update that sees an assertion on
-some bits and not on others. In test mode the input reaches both outputs
-directly.
+Each reset input has two synchronizers of two flip-flops in its domain.
+The first pair clears at once when the input falls and releases on the
+clock, and its output only holds the port's outputs quiet. The second pair
+takes the input itself into the domain on the clock, at both edges, so that
+every other flip-flop sees reset assert and release only at a clock edge.
+This avoids a register update that sees an assertion on some bits and not
+on others. core_rst_n also has a port gate in the lite_clk domain for the
+AXI4-Lite ready outputs. In test mode the input reaches every output of the
+synchronizers directly.
 
 From the moment ``core_rst_n`` falls, and so at every core_clk edge after
 it, ``m_pix_tvalid``, ``m_side_tvalid`` and every valid and ready output of
@@ -258,8 +260,9 @@ and the processing untouched. It abandons the response of the access in
 flight: an access that the slave had registered before the reset is
 performed once in the core domain, and its response is lost.
 
-After a reset input rises, its domain leaves reset at the fourth rising
-edge of its clock, and the ports of that domain accept transfers from the
+A reset input reaches the domain's flip-flops at the second rising edge of
+its clock after it falls, and the domain leaves reset at the second rising
+edge after it rises. The ports of that domain accept transfers from the
 next cycle on. An access held from the first cycle after a reset ends is
 accepted once both domains are out of reset. After a core reset the
 processing starts at the next frame's ``tuser``.

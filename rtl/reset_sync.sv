@@ -9,7 +9,7 @@ module reset_sync (
   logic [1:0] clear_q;
   logic [1:0] domain_q;
 
-  // clear at once, release on the clock
+  // port gate: clear at once, release on the clock
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       clear_q <= '0;
@@ -18,9 +18,9 @@ module reset_sync (
     end
   end
 
-  // take the release into the domain
+  // domain reset: both edges taken on the clock, so no register sees an assertion part-way through an update
   always_ff @(posedge clk) begin
-    domain_q <= {domain_q[0], clear_q[1]};
+    domain_q <= {domain_q[0], rst_in_n};
   end
 
   assign gate_n = test_mode ? rst_in_n : clear_q[1];
