@@ -68,3 +68,13 @@ define run_four_state
 	@tail -1 $(2)/run.log | grep -q "^BENCH PASS" || { tail -20 $(2)/run.log; exit 1; }
 	@grep -E "^no control output" $(2)/run.log
 endef
+
+# two-state simulation through the simulator's Verilator interface: $(1) files, $(2) folder, $(3) top
+define run_two_state
+	@mkdir -p $(2)
+	@printf '%s\n' $(1) > $(2)/files.f
+	@$(SIM_TOOL) verilate --binary --timing -j $(THREADS) --top-module $(3) -f $(2)/files.f -Mdir $(2)/obj \
+	  --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style > $(2)/build.log 2>&1 \
+	  || { tail -20 $(2)/build.log; exit 1; }
+	@$(2)/obj/V$(3) +verilator+rand+reset+2 +verilator+seed+1 > $(2)/run.log 2>&1 || { tail -20 $(2)/run.log; exit 1; }
+endef
