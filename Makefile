@@ -71,6 +71,119 @@ $(SME)/place/hydra_sme.odb: $(SME)/place/place.key
 	$(call run_layout,flow/place.tcl,$(SME)/place/place.log,$(LAYOUT_ENV) \
 	  FLOOR_DB=$(abspath $(SME)/floorplan/hydra_sme.odb) RESULTS_DIR=$(abspath $(SME)/place) REPORTS_DIR=$(abspath $(SME)/place))
 
+# clock trees, post-tree repair at both corners
+CTS_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/rc.tcl flow/reports.tcl flow/cts.tcl tools/layout_hooks.tcl
+FAST_LIBS := $(subst _SS_,_FF_,$(SYNTH_LIBS))
+BACKEND_ENV = $(LAYOUT_ENV) LAYOUT_HOOKS=$(abspath tools/layout_hooks.tcl) RESULTS_DIR=$(abspath $(SME)/$(1)) \
+  REPORTS_DIR=$(abspath $(SME)/$(1))
+
+.PHONY: cts route eco final
+cts: $(SME)/cts/hydra_sme.odb
+
+$(SME)/cts/cts.key: $(SME)/place/hydra_sme.odb FORCE
+	$(call stamp,$(SME)/place/place.key $(SME_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl $(CTS_SCRIPTS) $(FAST_LIBS),$(TOOL_VERSIONS))
+
+$(SME)/cts/hydra_sme.odb: $(SME)/cts/cts.key
+	@mkdir -p $(SME)/cts
+	$(call run_layout,flow/cts.tcl,$(SME)/cts/cts.log,$(call BACKEND_ENV,cts) PLACE_DB=$(abspath $(SME)/place/hydra_sme.odb))
+
+# global and detailed routing, fill, routed timing
+ROUTE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/rc.tcl flow/reports.tcl flow/route.tcl $(ASAP7)/rcx_patterns.rules
+route: $(SME)/route/hydra_sme.odb
+
+$(SME)/route/route.key: $(SME)/cts/hydra_sme.odb FORCE
+	$(call stamp,$(SME)/cts/cts.key $(ROUTE_SCRIPTS),$(TOOL_VERSIONS))
+
+$(SME)/route/hydra_sme.odb: $(SME)/route/route.key
+	@mkdir -p $(SME)/route
+	$(call run_layout,flow/route.tcl,$(SME)/route/route.log,$(call BACKEND_ENV,route) CTS_DB=$(abspath $(SME)/cts/hydra_sme.odb))
+
+# repair of the last setup and hold misses on the routed database
+# SIGNOFF_PARASITICS may name the parasitics folder of a whole sign-off run of this same layout
+ECO_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/rc.tcl flow/reports.tcl flow/eco.tcl
+SIGNOFF_PARASITICS ?=
+eco: $(SME)/eco/hydra_sme.odb
+
+$(SME)/eco/eco.key: $(SME)/route/hydra_sme.odb FORCE
+	$(call stamp,$(SME)/route/route.key $(ECO_SCRIPTS) $(wildcard $(SIGNOFF_PARASITICS)/*.spef),$(TOOL_VERSIONS))
+
+# scan shift first, for the removal of the resets, then the functional mode
+$(SME)/eco/hydra_sme_shift.odb: $(SME)/eco/eco.key
+	@mkdir -p $(SME)/eco
+	$(call run_layout,flow/eco.tcl,$(SME)/eco/eco_shift.log,$(call BACKEND_ENV,eco) ECO_MODE=shift \
+	  INPUT_DB=$(abspath $(SME)/route/hydra_sme.odb) OUTPUT_STEM=hydra_sme_shift \
+	  SIGNOFF_PARASITICS=$(if $(SIGNOFF_PARASITICS),$(abspath $(SIGNOFF_PARASITICS))))
+
+$(SME)/eco/hydra_sme.odb: $(SME)/eco/hydra_sme_shift.odb
+	$(call run_layout,flow/eco.tcl,$(SME)/eco/eco_func.log,$(call BACKEND_ENV,eco) ECO_MODE=func \
+	  INPUT_DB=$(abspath $(SME)/eco/hydra_sme_shift.odb) OUTPUT_STEM=hydra_sme)
+
+# final DEF, netlist, SDC, parasitics, LEF abstract, pins and scan chains; the GDS; a Liberty view per corner
+FINAL_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/rc.tcl flow/final.tcl
+VIEW_CORNERS := slow typical fast
+CELL_GDS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
+final: $(SME)/final/hydra_sme.gds $(foreach corner,$(VIEW_CORNERS),$(SME)/final/hydra_sme_$(corner).lib)
+
+$(SME)/final/final.key: $(SME)/eco/hydra_sme.odb FORCE
+	$(call stamp,$(SME)/eco/eco.key $(FINAL_SCRIPTS),$(TOOL_VERSIONS))
+
+$(SME)/final/hydra_sme.def: $(SME)/final/final.key
+	@mkdir -p $(SME)/final
+	$(call run_layout,flow/final.tcl,$(SME)/final/final.log,$(call BACKEND_ENV,final) ECO_DB=$(abspath $(SME)/eco/hydra_sme.odb))
+
+# the macros have no layout of their own and stay black boxes
+$(SME)/final/hydra_sme.gds: $(SME)/final/hydra_sme.def scripts/merge_gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py -rd def_file=$(SME)/final/hydra_sme.def \
+	  -rd lefs="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(SYNTH_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+	  -rd tech_file=$(ASAP7)/KLayout/asap7.lyt -rd top=hydra_sme -rd allow_empty="fake(ram|regfile).*" \
+	  -rd out=$(SME)/final/hydra_sme.part.gds > $(SME)/final/gds.log 2>&1 || { tail -20 $(SME)/final/gds.log; exit 1; }
+	@mv $(SME)/final/hydra_sme.part.gds $@
+
+# views from constraints without the slow library's driving cell, which write_timing_model would count into every arc
+$(SME)/final/view.sdc: $(SME_SDC)
+	@mkdir -p $(SME)/final
+	grep -v "^set_driving_cell" $< > $@
+
+$(SME)/final/hydra_sme_%.lib: $(SME)/final/hydra_sme.def $(SME)/final/view.sdc flow/views.tcl
+	$(call run_layout,flow/views.tcl,$(SME)/final/view_$*.log,$(call BACKEND_ENV,final) VIEW_CORNER=$* \
+	  FINAL_DB=$(abspath $(SME)/eco/hydra_sme.odb) VIEW_SDC=$(abspath $(SME)/final/view.sdc))
+
+# checks of the final layout: clock trees, scan shift, reset from unknown, utilization and SLVT share
+CELL_MODELS := $(wildcard $(ASAP7)/verilog/stdcell/*.v)
+MACRO_MODELS := $(foreach macro,$(MACROS),macros/$(macro).sv)
+FINAL := $(SME)/final
+.PHONY: clock-tree scan-shift reset-xcheck-final measure-final check-final
+
+clock-tree: $(FINAL)/hydra_sme.def
+	@FLOW_HOME=$(FLOW_HOME) DEF_FILE=$(FINAL)/hydra_sme.def SDC_FILE=$(SME_SDC) SDC_TEST_PINS=free \
+	  SPEF_PATTERN=$(FINAL)/hydra_sme.%s.spef openroad -exit -no_init scripts/clock_tree.tcl > $(FINAL)/clock_tree.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|slow|typical|fast|clock tree check)" $(FINAL)/clock_tree.log; \
+	  [ $$status -eq 0 ] && grep -q "^clock tree check: pass" $(FINAL)/clock_tree.log
+
+$(FINAL)/sim/cells.v: scripts/cell_models.py $(CELL_MODELS)
+	@mkdir -p $(FINAL)/sim
+	$(PYTHON) scripts/cell_models.py $@ $(CELL_MODELS)
+
+scan-shift: $(FINAL)/hydra_sme.def $(FINAL)/sim/cells.v scripts/scan_shift_bench.py
+	$(PYTHON) scripts/scan_shift_bench.py $(FINAL)/hydra_sme.v $(FINAL)/hydra_sme.scan_chains $(FINAL)/sim/scan_shift_tb.sv
+	$(call run_two_state,$(abspath $(FINAL)/sim/cells.v $(MACRO_MODELS) $(FINAL)/hydra_sme.v $(FINAL)/sim/scan_shift_tb.sv),$(FINAL)/scan,scan_shift_tb)
+	@grep -E "^(chain|SCAN)" $(FINAL)/scan/run.log
+	@grep -q "^SCAN PASS" $(FINAL)/scan/run.log
+
+reset-xcheck-final: $(FINAL)/hydra_sme.def $(FINAL)/sim/cells.v
+	$(call run_four_state,$(FINAL)/sim/cells.v $(MACRO_MODELS) $(FINAL)/hydra_sme.v tb/reset_xcheck_tb.sv,$(FINAL)/xcheck,reset_xcheck_tb)
+
+measure-final: $(FINAL)/hydra_sme.def
+	@FLOW_HOME=$(FLOW_HOME) DEF_FILE=$(FINAL)/hydra_sme.def openroad -exit -no_init scripts/measure_utilization.tcl \
+	  > $(FINAL)/utilization.rpt 2>&1 || { tail $(FINAL)/utilization.rpt; exit 1; }
+	@grep -E "_um2|_count|_pct" $(FINAL)/utilization.rpt
+	@$(PYTHON) scripts/measure_slvt.py $(FINAL)/hydra_sme.def
+
+check-final:
+	@failed=0; for check in clock-tree scan-shift reset-xcheck-final measure-final; do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
+	done; [ $$failed -eq 0 ]
+
 # equivalence of the placed netlist with the RTL
 equiv: $(SME)/equiv/equiv.pass
 
@@ -161,3 +274,4 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+include tools/pair.mk

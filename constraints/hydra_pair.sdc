@@ -126,6 +126,17 @@ foreach side {west east} {
   set_input_delay {*}$lite_outside -min 0 [get_ports ${side}_scan_in\[7\]]
   set_output_delay {*}$lite_outside -max [expr {$other_share * $lite_period}] [get_ports ${side}_scan_out\[7\]]
   set_output_delay {*}$lite_outside -min 0 [get_ports ${side}_scan_out\[7\]]
+
+  # the block ties these outputs (16-byte read addresses, 256-byte write addresses, reads of one or two beats,
+  # writes of 16 beats, no EXOKAY), and its Liberty view has no arc to a tied output, which would leave them
+  # unconstrained here, so their values are stated as the RTL sets them
+  set tied_low [concat [lmap bit {0 1 2 3} {string cat ${side}_m_axi_araddr\[ $bit \]}] \
+    [lmap bit {1 2 3 4 5 6 7} {string cat ${side}_m_axi_arlen\[ $bit \]}] \
+    [lmap bit {0 1 2 3 4 5 6 7} {string cat ${side}_m_axi_awaddr\[ $bit \]}] \
+    [lmap bit {4 5 6 7} {string cat ${side}_m_axi_awlen\[ $bit \]}] \
+    [list ${side}_s_axil_bresp\[0\] ${side}_s_axil_rresp\[0\]]]
+  set_case_analysis 0 [get_ports $tied_low]
+  set_case_analysis 1 [get_ports [lmap bit {0 1 2 3} {string cat ${side}_m_axi_awlen\[ $bit \]}]]
 }
 
 # resets

@@ -34,5 +34,7 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells [join $macro_ma
 add_pdn_stripe -grid macros -layer M5 {*}[strap_options $macro_m5_strap]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+# the macros draw the most current, and M6 alone would carry it sideways to the core's stacks up to M8
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch
 
 pdngen

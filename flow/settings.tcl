@@ -64,7 +64,8 @@ set tap_distance 25
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m8_strap {width 1.6 spacing 1.2 pitch 21.6 offset 2.0}
+# the stacked vias from M5 to M8 leave M6 pads as tall as the M8 strap is wide, and M6 may be 640 nm at most
+set m8_strap {width 0.544 spacing 0.6 pitch 10.8 offset 2.0}
 set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 1.0}
 set m5_m8_cut_pitch 0.080

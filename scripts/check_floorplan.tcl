@@ -101,11 +101,13 @@ foreach inst $macros {
   if {$halo eq "NULL" || [um [$halo xMin]] < $macro_halo_x || [um [$halo yMin]] < $macro_halo_y} {
     fail "macro $name has no keep-out of $macro_halo_x by $macro_halo_y um"
   }
+  # macros sit on the routing tracks, up to one track from the core edge
+  set edge_tolerance 0.1
   if {$master eq "fakeregfile_128x64"} {
-    if {[$box yMin] != [$core yMin]} {
+    if {[um [expr {[$box yMin] - [$core yMin]}]] > $edge_tolerance || [$box yMin] < [$core yMin]} {
       fail "FIFO $name is not on the south edge"
     }
-  } elseif {[$box yMax] != [$core yMax]} {
+  } elseif {[um [expr {[$core yMax] - [$box yMax]}]] > $edge_tolerance || [$box yMax] > [$core yMax]} {
     fail "macro $name is not on the north edge"
   } else {
     lappend north_macros [list [$box xMin] [$box xMax] $master $name]

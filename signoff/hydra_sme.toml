@@ -1,10 +1,66 @@
 include = "signoff/hydra_sme.limits.toml"
 design = "design.json"
+# lite_clk is core_clk's source divided by two outside the block, with aligned rising edges, and the SDC times
+# every transfer between them (implementation plan, Clocking), so the AXI4-Lite hand-over is no crossing
+related_clocks = [["core_clk", "lite_clk"]]
 
 [files]
 synth = "build/hydra_sme/synth/hydra_sme.v"
 def = "build/hydra_sme/final/hydra_sme.def"
 gds = "build/hydra_sme/final/hydra_sme.gds"
+
+[power]
+# the pair lands its bumps on this block's M9 straps in rows 50 um apart, VDD and VSS alternating every 25 um
+# along each row, so each rail's bumps stand 50 um apart; each bump feeds its rail's nearest strap at three
+# points under its 16 um pad, and the drop is that of the block's own grid below the bumps
+sources.VDD = [
+  ["M9", 29.88, 21.0], ["M9", 29.88, 25.0], ["M9", 29.88, 29.0],
+  ["M9", 73.08, 21.0], ["M9", 73.08, 25.0], ["M9", 73.08, 29.0],
+  ["M9", 116.28, 21.0], ["M9", 116.28, 25.0], ["M9", 116.28, 29.0],
+  ["M9", 181.08, 21.0], ["M9", 181.08, 25.0], ["M9", 181.08, 29.0],
+  ["M9", 224.28, 21.0], ["M9", 224.28, 25.0], ["M9", 224.28, 29.0],
+  ["M9", 267.48, 21.0], ["M9", 267.48, 25.0], ["M9", 267.48, 29.0],
+  ["M9", 29.88, 71.0], ["M9", 29.88, 75.0], ["M9", 29.88, 79.0],
+  ["M9", 73.08, 71.0], ["M9", 73.08, 75.0], ["M9", 73.08, 79.0],
+  ["M9", 116.28, 71.0], ["M9", 116.28, 75.0], ["M9", 116.28, 79.0],
+  ["M9", 181.08, 71.0], ["M9", 181.08, 75.0], ["M9", 181.08, 79.0],
+  ["M9", 224.28, 71.0], ["M9", 224.28, 75.0], ["M9", 224.28, 79.0],
+  ["M9", 267.48, 71.0], ["M9", 267.48, 75.0], ["M9", 267.48, 79.0],
+  ["M9", 29.88, 121.0], ["M9", 29.88, 125.0], ["M9", 29.88, 129.0],
+  ["M9", 73.08, 121.0], ["M9", 73.08, 125.0], ["M9", 73.08, 129.0],
+  ["M9", 116.28, 121.0], ["M9", 116.28, 125.0], ["M9", 116.28, 129.0],
+  ["M9", 181.08, 121.0], ["M9", 181.08, 125.0], ["M9", 181.08, 129.0],
+  ["M9", 224.28, 121.0], ["M9", 224.28, 125.0], ["M9", 224.28, 129.0],
+  ["M9", 267.48, 121.0], ["M9", 267.48, 125.0], ["M9", 267.48, 129.0],
+  ["M9", 29.88, 171.0], ["M9", 29.88, 175.0], ["M9", 29.88, 179.0],
+  ["M9", 73.08, 171.0], ["M9", 73.08, 175.0], ["M9", 73.08, 179.0],
+  ["M9", 116.28, 171.0], ["M9", 116.28, 175.0], ["M9", 116.28, 179.0],
+  ["M9", 181.08, 171.0], ["M9", 181.08, 175.0], ["M9", 181.08, 179.0],
+  ["M9", 224.28, 171.0], ["M9", 224.28, 175.0], ["M9", 224.28, 179.0],
+  ["M9", 267.48, 171.0], ["M9", 267.48, 175.0], ["M9", 267.48, 179.0],
+]
+sources.VSS = [
+  ["M9", 48.28, 21.0], ["M9", 48.28, 25.0], ["M9", 48.28, 29.0],
+  ["M9", 91.48, 21.0], ["M9", 91.48, 25.0], ["M9", 91.48, 29.0],
+  ["M9", 156.28, 21.0], ["M9", 156.28, 25.0], ["M9", 156.28, 29.0],
+  ["M9", 199.48, 21.0], ["M9", 199.48, 25.0], ["M9", 199.48, 29.0],
+  ["M9", 242.68, 21.0], ["M9", 242.68, 25.0], ["M9", 242.68, 29.0],
+  ["M9", 48.28, 71.0], ["M9", 48.28, 75.0], ["M9", 48.28, 79.0],
+  ["M9", 91.48, 71.0], ["M9", 91.48, 75.0], ["M9", 91.48, 79.0],
+  ["M9", 156.28, 71.0], ["M9", 156.28, 75.0], ["M9", 156.28, 79.0],
+  ["M9", 199.48, 71.0], ["M9", 199.48, 75.0], ["M9", 199.48, 79.0],
+  ["M9", 242.68, 71.0], ["M9", 242.68, 75.0], ["M9", 242.68, 79.0],
+  ["M9", 48.28, 121.0], ["M9", 48.28, 125.0], ["M9", 48.28, 129.0],
+  ["M9", 91.48, 121.0], ["M9", 91.48, 125.0], ["M9", 91.48, 129.0],
+  ["M9", 156.28, 121.0], ["M9", 156.28, 125.0], ["M9", 156.28, 129.0],
+  ["M9", 199.48, 121.0], ["M9", 199.48, 125.0], ["M9", 199.48, 129.0],
+  ["M9", 242.68, 121.0], ["M9", 242.68, 125.0], ["M9", 242.68, 129.0],
+  ["M9", 48.28, 171.0], ["M9", 48.28, 175.0], ["M9", 48.28, 179.0],
+  ["M9", 91.48, 171.0], ["M9", 91.48, 175.0], ["M9", 91.48, 179.0],
+  ["M9", 156.28, 171.0], ["M9", 156.28, 175.0], ["M9", 156.28, 179.0],
+  ["M9", 199.48, 171.0], ["M9", 199.48, 175.0], ["M9", 199.48, 179.0],
+  ["M9", 242.68, 171.0], ["M9", 242.68, 175.0], ["M9", 242.68, 179.0],
+]
 
 [[mode]]
 name = "func"
@@ -37,3 +93,13 @@ scheme = "reset"
 from = ["core_rst_n", "lite_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each taken into its domain by its own synchronizer"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_arlen[1]", "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]", "m_axi_awaddr[6]", "m_axi_awaddr[7]", "m_axi_awlen", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "reads are 16-byte beats of one or two beats and row bursts are 256-byte aligned 16-beat bursts, so these address and length bits never change; the slave answers only OKAY or SLVERR"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rdata[14]", "m_axi_rdata[15]", "m_axi_rdata[30]", "m_axi_rdata[31]", "m_axi_rdata[46]", "m_axi_rdata[47]", "m_axi_rdata[62]", "m_axi_rdata[63]", "m_axi_rdata[78]", "m_axi_rdata[79]", "m_axi_rdata[94]", "m_axi_rdata[95]", "m_axi_rdata[110]", "m_axi_rdata[111]", "m_axi_rdata[126]", "m_axi_rdata[127]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the processing uses bits 13:0 of each 16-bit pixel of a read beat, and the AXI4-Lite slave ignores address bits 1:0"

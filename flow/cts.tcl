@@ -1,0 +1,236 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/reports.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set top $::env(DESIGN_TOP)
+
+set_thread_count $threads
+source $flow_dir/corners.tcl
+read_db $::env(PLACE_DB)
+read_sdc $::env(SDC_FILE)
+source $flow_dir/rc.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# a buffer at every port that switches, so that each port drives or loads one cell of known size
+# setup repair takes a port buffer out again on a late path, as on core_rst_n to the AXI4 outputs, so they are kept
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+detailed_placement
+
+# the platform's clock wire value is three times that of M5, where the trunks run
+set_wire_rc -clock -layer M5
+
+# macro clock pins stay off the tree, or the builder clocks them far ahead of their registers
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      if {[[$iterm getNet] getName] ne "core_clk"} {
+        error "[$inst getName] is clocked from [[$iterm getNet] getName], not core_clk"
+      }
+      lappend macro_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# register trees, with the layout program's own options where it has some
+set clock_tree_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+set clock_buffer BUFx12f_ASAP7_75t_SL
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer {*}$clock_tree_options
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\((core_clk|lite_clk) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    error "no rising clock arrival at [get_full_name $pin] in the $corner corner"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# ungated tree nets of a clock with the arrival at their drivers, slow corner
+proc tree_nets {block port buffer} {
+  global dbu
+  set found {}
+  set level [list [[$block findBTerm $port] getNet]]
+  while {[llength $level]} {
+    set next {}
+    foreach net $level {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [[$inst getMaster] getName] eq $buffer} {
+          set output [$inst findITerm Y]
+          set box [$inst getBBox]
+          lappend found [list [$output getNet] [clock_arrival [get_pins [$inst getName]/Y] slow] \
+            [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+          lappend next [$output getNet]
+        }
+      }
+    }
+    set level $next
+  }
+  return $found
+}
+
+# a clock pin off the register tree gets a buffer from the tree net that reaches it nearest the target arrival
+# at the slow corner, then delay cells until it is no earlier than that
+# the wire term only ranks the nets: unrepeated clock wire grows with the square of its length, so the best few are tried
+proc hang_clock_pin {iterm nets target} {
+  global dbu
+  set tries 10
+  set window 12.0
+  set buffer_cell BUFx4f_ASAP7_75t_SL
+  set delay_cell BUFx2_ASAP7_75t_L
+  set box [$iterm getBBox]
+  set pin_x [expr {[$box xCenter] / double($dbu)}]
+  set pin_y [expr {[$box yCenter] / double($dbu)}]
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set ranked {}
+  foreach candidate $nets {
+    lassign $candidate net arrival x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set estimate [expr {$arrival + 35.0 + 0.3 * $distance + 0.004 * $distance * $distance}]
+    lappend ranked [list [expr {abs($estimate - $target)}] $net $x $y]
+  }
+  set best ""
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]] {
+    lassign $candidate estimate net driver_x driver_y
+    foreach share {0.0 0.5} {
+      set x [expr {$driver_x + $share * ($pin_x - $driver_x)}]
+      set y [expr {$driver_y + $share * ($pin_y - $driver_y)}]
+      $iterm connect $net
+      set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name] -location [list $x $y]]
+      estimate_parasitics -placement
+      set arrival [clock_arrival [get_pins $name] slow]
+      remove_buffers [list $buffer]
+      $iterm disconnect
+      # late costs twice as much as early, which delay cells can mend
+      set miss [expr {$arrival - $target}]
+      set cost [expr {$miss > 0 ? 2 * $miss : -$miss}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net $x $y]
+      }
+    }
+  }
+  lassign $best cost net x y
+  $iterm connect $net
+  insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name] -location [list $x $y] \
+    -buffer_name clock_tap -net_name clock_tap
+  estimate_parasitics -placement
+  for {set cells 0} {$cells < 8} {incr cells} {
+    if {[clock_arrival [get_pins $name] slow] >= $target - $window} {
+      break
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] -location [list $pin_x $pin_y] \
+      -buffer_name clock_tap_delay -net_name clock_tap
+    estimate_parasitics -placement
+  }
+}
+
+# macro clocks about 40 ps ahead of the registers
+set macro_lead 40.0
+set core_nets [tree_nets $block core_clk $clock_buffer]
+set macro_target [expr {[mean_clock_arrival core_clk slow] - $macro_lead}]
+foreach iterm $macro_clock_pins {
+  hang_clock_pin $iterm $core_nets $macro_target
+}
+set slow_mean [mean_clock_arrival core_clk slow]
+set fast_mean [mean_clock_arrival core_clk fast]
+foreach iterm $macro_clock_pins {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  puts [format "macro clock %-45s slow %6.1f fast %6.1f ps, registers %6.1f and %6.1f" $name \
+    [clock_arrival [get_pins $name] slow] [clock_arrival [get_pins $name] fast] $slow_mean $fast_mean]
+}
+
+# lite_clk waits for core_clk: buffers at its port until the mean arrivals meet at the slow corner
+set lite_net [[$block findBTerm lite_clk] getNet]
+set lite_port_box [[lindex [$lite_net getBTerms] 0] getBBox]
+set lite_port [list [expr {[$lite_port_box xCenter] / double($dbu)}] [expr {[$lite_port_box yCenter] / double($dbu) - 2.0}]]
+set clock_window 8.0
+for {set cells 0} {$cells < 16} {incr cells} {
+  set lite_mean [mean_clock_arrival lite_clk slow]
+  if {$lite_mean >= $slow_mean - $clock_window} {
+    break
+  }
+  insert_buffer -buffer_cell $clock_buffer -net [get_nets [$lite_net getName]] -location $lite_port \
+    -buffer_name lite_clock_delay -net_name lite_clock
+  estimate_parasitics -placement
+}
+
+# reset synchronizers ahead of the registers: in scan shift the resets are timed inputs, and their removal at the
+# clear pins counts from the mean arrival; delay on the resets instead would lengthen their paths through the clear
+# pins to the outputs, which have a third of the period
+# a register on a port path may stand 5% of its period from the mean, 47 ps on core_clk and 94 ps on lite_clk
+set sync_lead {core_clk 28.0 lite_clk 50.0}
+set lite_nets [tree_nets $block lite_clk $clock_buffer]
+foreach inst [$block getInsts] {
+  if {![string match *_reset_sync.clear_q* [$inst getName]] || ![string match DFF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  set clock core_clk
+  set nets $core_nets
+  foreach candidate $lite_nets {
+    if {[lindex $candidate 0] eq $net} {
+      set clock lite_clk
+      set nets $lite_nets
+    }
+  }
+  $iterm disconnect
+  hang_clock_pin $iterm $nets [expr {[mean_clock_arrival $clock slow] - [dict get $sync_lead $clock]}]
+  set name [$inst getName]/CLK
+  puts [format "reset synchronizer clock %-45s slow %6.1f fast %6.1f ps" $name \
+    [clock_arrival [get_pins $name] slow] [clock_arrival [get_pins $name] fast]]
+}
+
+foreach corner {slow fast} {
+  puts [format "mean register clock arrival, %s corner: core_clk %.1f ps, lite_clk %.1f ps" $corner \
+    [mean_clock_arrival core_clk $corner] [mean_clock_arrival lite_clk $corner]]
+}
+detailed_placement
+
+# constraints again: the port budgets now count from the built tree
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# repair at both corners; scan_en is free, so the shift paths get hold repair too
+set setup_margin 10
+set hold_margin 5
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_slack $reports cts
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner -digits 1 > $reports/cts_latency_$corner.rpt
+}
+
+write_db $results/$top.odb
+write_def $results/$top.def

@@ -1,0 +1,23 @@
+set threads $::env(PAIR_THREADS)
+set block_master hydra_sme
+set instances {u_west u_east}
+
+# margins
+# 8.64 um is the least common multiple of the site, the row and every routing pitch, so the block's
+# tracks and rows inside both instances fall on the pair's
+set margin_step 8.64
+set margin_west 8.64
+set margin_east 8.64
+set margin_south 8.64
+set margin_north 8.64
+set pair_core_space 1.08
+set instance_halo 0.54
+
+# port buffers
+set port_buffer BUFx2_ASAP7_75t_L
+set clock_buffer BUFx4f_ASAP7_75t_L
+set clock_ports {core_clk lite_clk}
+
+# margin grid
+# the KLayout rules of the flow keep long M8 edges 1 um apart (M8.S.8), more than the block's strap spacing
+set pair_m8_spacing 1.2
