@@ -14,11 +14,16 @@ sdc = ["constraints/hydra_pair.sdc"]
 name = "shift"
 sdc = ["constraints/hydra_pair.sdc"]
 
+# the block's abstract and Liberty views, which its back end writes beside its final layout;
+# an early run can take those of a placed block with -D block_views=FOLDER
+[vars]
+block_views = "build/hydra_sme/final"
+
 [[macro]]
 name = "hydra_sme"
-lef = "build/hydra_sme/views/hydra_sme.lef"
+lef = "$block_views/hydra_sme.lef"
 gds = "build/hydra_sme/final/hydra_sme.gds"
-lib = { slow = "build/hydra_sme/views/hydra_sme_ss.lib", typical = "build/hydra_sme/views/hydra_sme_tt.lib", fast = "build/hydra_sme/views/hydra_sme_ff.lib" }
+lib = { slow = "$block_views/hydra_sme_slow.lib", typical = "$block_views/hydra_sme_typical.lib", fast = "$block_views/hydra_sme_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
