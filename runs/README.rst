@@ -11,4 +11,6 @@ routed. The records below explain the runs that decided something.
 - ``hypothesis_count.rst``: the first syntheses and the choice of N_HYP.
 - ``first_placement.rst``: the reset gate on the AXI4-Lite ready outputs.
 - ``placement.rst``: the placed block at eight hypotheses.
+- ``first_signoff.rst``: the first whole sign-off run of the block.
+- ``second_signoff.rst``: the second whole run and the partial run after it.
 - ``signoff_excerpts.rst``: lines of the sign-off reports behind the README.

@@ -4,3 +4,6 @@ r02-slim-pair-table,d96fe65,synthesis,16,84813,26966.4,,-624.6,-216680.2,,,,pair
 r03-first-placement,d96fe65,global placement,16,89816,29179.2,51.5,-240.6,-1447.7,,,,core reset gate to lite readies; tracker lanes -40 ps next
 r04-eight-hypotheses,48ec25e,synthesis,8,70433,24976.2,,,,,,,N_HYP set to 8
 r05-placement,ca21a42,global placement,8,73742,26955.5,52.1,10.5,0.0,-8.0,,,lite-clocked core reset gate; setup repaired from -53.6 ps; hold with ideal clocks
+r06-first-signoff,dda0ce6 with an earlier back end,signoff,8,85572,27866.6,54.2,33.8,0.0,4.9,0,207,whole sign-off FAIL: structure crossings ir drc slack(shift removal) electrical
+r07-second-signoff,6920e51 with the back end of af971ad,signoff,8,87445,28043.8,54.6,7.3,0.0,6.7,2,0,whole sign-off FAIL: structure crossings ir(VSS 3.46%) electrical(core_rst_n buffer) record
+r08-final-ports,af971ad,signoff --only slack electrical,8,87445,28043.8,54.6,8.5,0.0,8.1,2,0,port buffers kept; slack and electrical pass; clock tree 285/297.5 ps insertion 33.6 ps skew

@@ -17,29 +17,38 @@ the AXI4 pins, stream pins mirrored on the west and east edges.*
 
 ## Status
 
-The block is at its trial netlist: the RTL, the reference model, the
-testbenches, the constraints and the flow through global placement are in
-place, and the function checks of the sign-off pass. The clock tree,
-routing, GDS, hand-off views and the whole sign-off run are not done yet,
-so the design is **not signed off**. Open items are listed in
-`signoff/pending`. The figures below come from commit `ca21a42`.
+`hydra_sme` is routed to GDS with its hand-off views (LEF abstract,
+Liberty for SS, TT and FF, netlist, SPEF, SDC and pin-order file), and
+has been through two whole sign-off runs. It is **not signed off**: the
+last whole run (r07) failed on a reset crossing, on IR drop on VSS, on
+the list of constant outputs and unread inputs (now listed, not yet
+rerun), on one port buffer (fixed, checked by a partial run) and on the
+missing run record. `hydra_pair` has its RTL, testbench and early
+sign-off; its layout, flat timing and Liberty comparison are in progress
+and not signed off. Open items are listed in `signoff/pending`. The
+figures below come from runs r05 to r08 of `runs/runs.csv`; the layout
+figures from the back end of commit af971ad.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel rate | at least 266.6 Mpixel/s | 266.67 Mpixel/s | bench, workload run |
-| stream pass-through | at most 4 cycles | 3 cycles | bench |
-| region write-back after last pixel | at most 40,000 cycles | 18,858 cycles | bench |
-| setup at SS, 937.5 ps, 28 ps uncertainty, 5% OCV | slack at least 0 | +10.5 ps after global placement, ideal clocks | run r05 |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | not measured yet (no clock tree) | |
-| SLVT share | at most 35% of cells | 22.2% | run r05 |
-| starting utilization | 53% | 52.1% after placement | run r05 |
-| placed cells | about 50,000 | 73,742 (N_HYP = 8) | run r05 |
-| insertion delay, both clocks | at most 350 ps | not built yet | |
-| clock skew | within 80 ps | not built yet | |
-| static IR drop | at most 3% per rail (2% in the block) | not analysed yet | |
-| Liberty boundary timing against extracted | within 10 ps | views not built yet | |
+| pixel rate | at least 266.6 Mpixel/s | 266.67 Mpixel/s | sign-off bench, workload run |
+| stream pass-through | at most 4 cycles | 3 cycles | sign-off bench |
+| region write-back after last pixel | at most 40,000 cycles | 18,858 cycles | sign-off bench |
+| setup at SS, 937.5 ps, 28 ps uncertainty, 5% OCV | slack at least 0 | +8.5 ps, extracted | run r08 |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +23.0 ps at SS, +8.1 ps at FF; shift +5.6 ps | run r08 |
+| SLVT share | at most 35% of cells | 20.2% | run r08 |
+| starting utilization | 53% | 52.1% placed, 54.6% final | runs r05, r08 |
+| placed cells | about 50,000 | 87,445 final (N_HYP = 8) | run r08 |
+| insertion delay, both clocks | at most 350 ps | 285.0 ps core_clk, 297.5 ps lite_clk at SS | run r08 |
+| clock skew | within 80 ps | 33.6 ps across both clocks at SS | run r08 |
+| static IR drop in the block | at most 2% per rail | VDD 1.96%, VSS 3.46% (fails) | run r07 |
+| DRC and LVS | no marker beyond a stock block's | 0 markers, LVS clean | run r07 |
+| Liberty boundary timing against extracted | within 10 ps | not measured yet | |
 | coverage of lines and branches | at least 90% | 99.5% and 99.0% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off mutants |
+
+RTL freeze is not declared: the reset crossing may still need an RTL
+change.
 
 The cell count exceeds the plan's estimate; `runs/hypothesis_count.rst`
 explains why and how the hypothesis count was chosen.
@@ -58,7 +67,9 @@ equivalence of the placed netlist with the RTL, and the early sign-off of
 both levels. It ends with a line `N passed, N failed` and takes about
 eleven minutes on 15 cores from a clean clone. `.ci/run` installs what it needs and calls it.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make equiv`,
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make eco`, `make final` (GDS and views), `make check-final`
+(clock tree, scan shift and reset simulations of the final netlist), `make equiv`,
 `make measure` (utilization and SLVT share), `make picture` (the layout
 picture above) and `make synth-pair`. Each stage saves its database under
 `build/` and is redone only when the content of its inputs changes.
