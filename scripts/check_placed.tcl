@@ -33,6 +33,20 @@ foreach query $::unmatched {
 # in shift mode OpenSTA passes no edge through a clock gate whose SE is held at 1, so the registers behind
 # the gates read as unconstrained there; that mode's endpoints are listed and left to sign-off
 sta::with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock }
+
+# a reset synchronizer's first stage takes only its asynchronous reset port, which set_max_delay bounds
+# and check_setup does not count; every other unconstrained endpoint fails
+set kept {}
+foreach line [split $unconstrained "\n"] {
+  if {[regexp {_reset_sync\.domain_q\[0\]\S*/D$} [string trim $line]]} {
+    continue
+  }
+  lappend kept $line
+}
+set unconstrained [join $kept "\n"]
+if {![regexp {/} $unconstrained] && ![regexp {^\s*$} $unconstrained]} {
+  set unconstrained [string trim [regsub -all {Warning: There are \d+ unconstrained endpoints\.} $unconstrained ""]]
+}
 if {[string trim $unconstrained] ne ""} {
   if {$mode eq "shift"} {
     puts "note: unconstrained in mode shift, behind clock gates:\n$unconstrained"
