@@ -23,9 +23,13 @@ has been through two whole sign-off runs. It is **not signed off**: the
 last whole run (r07) failed on a reset crossing, on IR drop on VSS, on
 the list of constant outputs and unread inputs (now listed, not yet
 rerun), on one port buffer (fixed, checked by a partial run) and on the
-missing run record. `hydra_pair` has its RTL, testbench and early
-sign-off; its layout, flat timing and Liberty comparison are in progress
-and not signed off. Open items are listed in `signoff/pending`. The
+missing run record. `hydra_pair` (596.916 x 199.260 um, two abutted
+instances with 1,144 port buffers in an 8.64 um margin) is placed and
+routed against a pin-access copy of the block's abstract; its pin-match
+check passes, its Liberty comparison misses by up to 169 ps on 11 of
+1,512 boundary paths, and sign-off counts its port budgets from the clock
+port, not from the block's register arrival (design review DR-13), so it
+is not signed off either. Open items are listed in `signoff/pending`. The
 figures below come from runs r05 to r08 of `runs/runs.csv`; the layout
 figures from the back end of commit af971ad.
 
@@ -43,7 +47,8 @@ figures from the back end of commit af971ad.
 | clock skew | within 80 ps | 33.6 ps across both clocks at SS | run r08 |
 | static IR drop in the block | at most 2% per rail | VDD 1.96%, VSS 3.46% (fails) | run r07 |
 | DRC and LVS | no marker beyond a stock block's | 0 markers, LVS clean | run r07 |
-| Liberty boundary timing against extracted | within 10 ps | not measured yet | |
+| Liberty boundary timing against extracted | within 10 ps | 11 of 1,512 boundary paths beyond, worst 169 ps (fails) | `make liberty-accuracy`, pair |
+| east pins mirror west pins | same offset, layer, order | 84 of 84 pairs match in the LEF abstract | `make pin-match` |
 | coverage of lines and branches | at least 90% | 99.5% and 99.0% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off mutants |
 
