@@ -52,7 +52,7 @@ if {$mode eq "func"} {
 
 # test pins
 if {$mode eq "shift"} {
-  # scan shift bypasses the reset synchronizers of both instances
+  # scan shift holds the port gates of both instances open
   set_case_analysis 1 [get_ports test_mode]
 } else {
   # functional mode keeps the reset synchronizers of both instances in use

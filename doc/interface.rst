@@ -242,8 +242,8 @@ takes the input itself into the domain on the clock, at both edges, so that
 every other flip-flop sees reset assert and release only at a clock edge.
 This avoids a register update that sees an assertion on some bits and not
 on others. core_rst_n also has a port gate in the lite_clk domain for the
-AXI4-Lite ready outputs. In test mode the input reaches every output of the
-synchronizers directly.
+AXI4-Lite ready outputs. In test mode the port gates are held open, so the
+ports follow their registers, and the domain reset acts as in function.
 
 From the moment ``core_rst_n`` falls, and so at every core_clk edge after
 it, ``m_pix_tvalid``, ``m_side_tvalid`` and every valid and ready output of

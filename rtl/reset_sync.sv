@@ -23,7 +23,8 @@ module reset_sync (
     domain_q <= {domain_q[0], rst_in_n};
   end
 
-  assign gate_n = test_mode ? rst_in_n : clear_q[1];
-  assign rst_n = test_mode ? rst_in_n : domain_q[1];
+  // test mode holds the port gate open, so the raw input reaches no logic but the two synchronizers
+  assign gate_n = clear_q[1] | test_mode;
+  assign rst_n = domain_q[1];
 
 endmodule

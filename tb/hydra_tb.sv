@@ -657,9 +657,9 @@ module hydra_tb;
     end
   end
 
-  // outputs quiet in reset
+  // outputs quiet in reset; test mode holds the port gates open
   always @(posedge core_clk) begin
-    if (checks_on && !core_rst_n) begin
+    if (checks_on && !test_mode && !core_rst_n) begin
       a_quiet_in_reset: assert (!(m_axi_arvalid || m_axi_rready || m_axi_awvalid || m_axi_wvalid
                                   || m_axi_bready || m_pix_tvalid || m_side_tvalid))
       else
@@ -673,7 +673,7 @@ module hydra_tb;
   end
 
   always @(negedge core_rst_n) begin
-    if (checks_on) begin
+    if (checks_on && !test_mode) begin
       #(period_ns / 20.0);
       if (m_axi_arvalid || m_axi_rready || m_axi_awvalid || m_axi_wvalid || m_axi_bready
           || m_pix_tvalid || m_side_tvalid || s_axil_awready || s_axil_wready || s_axil_arready)
@@ -682,7 +682,7 @@ module hydra_tb;
   end
 
   always @(negedge lite_rst_n) begin
-    if (checks_on) begin
+    if (checks_on && !test_mode) begin
       #(period_ns / 20.0);
       if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid || irq)
         fail("lite outputs low as lite reset falls", "a ready, response valid or irq is high");
@@ -690,9 +690,9 @@ module hydra_tb;
   end
 
   always @(posedge lite_clk) begin
-    if (checks_on && (!core_rst_n || !lite_rst_n) && (s_axil_awready || s_axil_wready || s_axil_arready))
+    if (checks_on && !test_mode && (!core_rst_n || !lite_rst_n) && (s_axil_awready || s_axil_wready || s_axil_arready))
       fail("lite readies low in reset", $sformatf("core_rst_n %b lite_rst_n %b", core_rst_n, lite_rst_n));
-    if (checks_on && !lite_rst_n && (s_axil_bvalid || s_axil_rvalid || irq))
+    if (checks_on && !test_mode && !lite_rst_n && (s_axil_bvalid || s_axil_rvalid || irq))
       fail("lite responses and irq low in lite reset", "");
     if (checks_on && lite_rst_n && s_axil_bvalid && !write_open)
       fail("no invented write response", "bvalid with no write in flight");
@@ -1411,9 +1411,10 @@ module hydra_tb;
     $display("CHECK write data held done");
   endtask
 
-  // in test mode each reset input acts at once, with no synchronizer
+  // in test mode the port gates stay open, and each reset acts through its domain's synchronizer alone
   task automatic test_mode_resets();
     logic [31:0] data;
+    logic [2:0] readies;
     write_register(REG_THRESHOLD, 32'h0000_0ABC);
     repeat (4) @(posedge lite_clk);
     settle();
@@ -1442,9 +1443,10 @@ module hydra_tb;
     shadow_write(REG_THRESHOLD, 32'h0000_0DEF, 4'hF);
     lite_rst_n = 1'b0;
     #(period_ns / 4.0);
-    if (s_axil_bvalid) fail("test mode lite reset", "bvalid stays high as the reset falls");
+    if (!s_axil_bvalid) fail("test mode lite reset", "bvalid falls with the reset, though the port gate is open");
     repeat (8) @(posedge lite_clk);
     settle();
+    if (s_axil_bvalid) fail("test mode lite reset", "bvalid stays high through the reset");
     lite_rst_n = 1'b1;
     write_open = 1'b0;
     repeat (8) begin
@@ -1455,12 +1457,15 @@ module hydra_tb;
 
     // a core reset
     settle();
+    readies = {s_axil_awready, s_axil_wready, s_axil_arready};
     core_rst_n = 1'b0;
     #(period_ns / 4.0);
-    if (s_axil_awready || s_axil_wready || s_axil_arready)
-      fail("test mode core reset", "a lite ready stays high as the reset falls");
+    if ({s_axil_awready, s_axil_wready, s_axil_arready} != readies)
+      fail("test mode core reset", "a lite ready changes as the reset falls, though the port gate is open");
     repeat (16) @(posedge core_clk);
     settle();
+    if (s_axil_awready || s_axil_wready || s_axil_arready)
+      fail("test mode core reset", "a lite ready stays high through the reset");
     core_rst_n = 1'b1;
     reset_shadow();
     repeat (4) @(posedge lite_clk);
