@@ -66,3 +66,16 @@ Power
 The static IR-drop limit of 3% per rail is shared out between the levels:
 the block's own grid may drop 2%, and the level above 1%. The supply pins
 are the block's M9 straps.
+
+The block's drop is computed with the supply fed at bumps on its M9 straps,
+in rows at 25, 75, 125 and 175 um above its south edge. Each bump is taken
+as three points 4 um apart along its strap, under a 16 um pad.
+
+====== ===============================================
+rail   strap centres with bumps (um from the west edge)
+====== ===============================================
+VDD    31.48, 74.68, 117.88, 182.68, 225.88, 269.08
+VSS    48.28, 91.48, 156.28, 199.48, 242.68
+====== ===============================================
+
+A bump map that feeds the block at other places must be analysed again.

@@ -122,12 +122,24 @@ of the block. Signals route on M1 to M7; M8 and M9 carry power.
 Power grid
 ----------
 
-The grid has M1 rails, M5 and M6 straps, and M8 and M9 straps that carry
-power only. The supply pins are the M9 straps. The macros are strapped on M5
-to their M4 supply pins. The static IR-drop limit of 3% per rail is shared
-out between the levels: 2% for the block's own grid and 1% for the pair's,
-since their drops add. For IR analysis each line buffer draws 1.8 mW, each
-region macro 3.0 mW and the FIFO 1.0 mW (estimates).
+The grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, M8 straps
+every 5.4 um and M9 straps of 3.2 um every 21.6 um. M8 and M9 carry power
+only, and the supply pins are the M9 straps. The macros are strapped on M5
+across their M4 supply pins, every 2.16 um over the memories and every
+1.08 um over the FIFO, and each macro strap is stacked up to M8 where the
+two cross. The macros draw about three quarters of the block's power,
+because their Liberty views' internal power is counted in addition to the
+estimates below, and the FIFO draws the most for its area. The dense M8
+straps and the FIFO's own straps carry that current up to M9 close to where
+it is drawn.
+
+The static IR-drop limit of 3% per rail is shared out between the levels:
+2% for the block's own grid and 1% for the pair's, since their drops add.
+For IR analysis each line buffer draws 1.8 mW, each region macro 3.0 mW and
+the FIFO 1.0 mW (estimates). The block's drop is computed with the supply
+fed at bumps on its M9 straps, assumed in rows 50 um apart with the two
+rails alternating along each row, so that each rail's bumps stand about
+50 um apart (integration notes, Power).
 
 Size
 ----

@@ -29,12 +29,13 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # macros: M5 straps across their M4 supply pins
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells [join $macro_masters |] \
-  -halo $macro_grid_halo
-add_pdn_stripe -grid macros -layer M5 {*}[strap_options $macro_m5_strap]
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
-# the macros draw the most current, and M6 alone would carry it sideways to the core's stacks up to M8
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch
+foreach {grid masters strap} [list memories $memory_masters $macro_m5_strap fifo $fifo_masters $fifo_m5_strap] {
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells [join $masters |] -halo $macro_grid_halo
+  add_pdn_stripe -grid $grid -layer M5 {*}[strap_options $strap]
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  # the macros draw the most current, and M6 alone would carry it sideways to the core's stacks up to M8
+  add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch
+}
 
 pdngen

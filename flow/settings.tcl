@@ -65,9 +65,14 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 # the stacked vias from M5 to M8 leave M6 pads as tall as the M8 strap is wide, and M6 may be 640 nm at most
-set m8_strap {width 0.544 spacing 0.6 pitch 10.8 offset 2.0}
-set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+# the macros draw three quarters of the power, so M8 stands twice as dense as the core alone would need
+set m8_strap {width 0.544 spacing 0.6 pitch 5.4 offset 2.0}
+set m9_strap {width 3.2 spacing 1.6 pitch 21.6 offset 4.0}
+set memory_masters {fakeram_256x128 fakeram7_256x256}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 1.0}
+# the FIFO draws the most current for its size
+set fifo_masters {fakeregfile_128x64}
+set fifo_m5_strap {width 0.12 spacing 0.072 pitch 1.08 offset 0.5}
 set m5_m8_cut_pitch 0.080
 set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3

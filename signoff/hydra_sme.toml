@@ -14,30 +14,30 @@ gds = "build/hydra_sme/final/hydra_sme.gds"
 # along each row, so each rail's bumps stand 50 um apart; each bump feeds its rail's nearest strap at three
 # points under its 16 um pad, and the drop is that of the block's own grid below the bumps
 sources.VDD = [
-  ["M9", 29.88, 21.0], ["M9", 29.88, 25.0], ["M9", 29.88, 29.0],
-  ["M9", 73.08, 21.0], ["M9", 73.08, 25.0], ["M9", 73.08, 29.0],
-  ["M9", 116.28, 21.0], ["M9", 116.28, 25.0], ["M9", 116.28, 29.0],
-  ["M9", 181.08, 21.0], ["M9", 181.08, 25.0], ["M9", 181.08, 29.0],
-  ["M9", 224.28, 21.0], ["M9", 224.28, 25.0], ["M9", 224.28, 29.0],
-  ["M9", 267.48, 21.0], ["M9", 267.48, 25.0], ["M9", 267.48, 29.0],
-  ["M9", 29.88, 71.0], ["M9", 29.88, 75.0], ["M9", 29.88, 79.0],
-  ["M9", 73.08, 71.0], ["M9", 73.08, 75.0], ["M9", 73.08, 79.0],
-  ["M9", 116.28, 71.0], ["M9", 116.28, 75.0], ["M9", 116.28, 79.0],
-  ["M9", 181.08, 71.0], ["M9", 181.08, 75.0], ["M9", 181.08, 79.0],
-  ["M9", 224.28, 71.0], ["M9", 224.28, 75.0], ["M9", 224.28, 79.0],
-  ["M9", 267.48, 71.0], ["M9", 267.48, 75.0], ["M9", 267.48, 79.0],
-  ["M9", 29.88, 121.0], ["M9", 29.88, 125.0], ["M9", 29.88, 129.0],
-  ["M9", 73.08, 121.0], ["M9", 73.08, 125.0], ["M9", 73.08, 129.0],
-  ["M9", 116.28, 121.0], ["M9", 116.28, 125.0], ["M9", 116.28, 129.0],
-  ["M9", 181.08, 121.0], ["M9", 181.08, 125.0], ["M9", 181.08, 129.0],
-  ["M9", 224.28, 121.0], ["M9", 224.28, 125.0], ["M9", 224.28, 129.0],
-  ["M9", 267.48, 121.0], ["M9", 267.48, 125.0], ["M9", 267.48, 129.0],
-  ["M9", 29.88, 171.0], ["M9", 29.88, 175.0], ["M9", 29.88, 179.0],
-  ["M9", 73.08, 171.0], ["M9", 73.08, 175.0], ["M9", 73.08, 179.0],
-  ["M9", 116.28, 171.0], ["M9", 116.28, 175.0], ["M9", 116.28, 179.0],
-  ["M9", 181.08, 171.0], ["M9", 181.08, 175.0], ["M9", 181.08, 179.0],
-  ["M9", 224.28, 171.0], ["M9", 224.28, 175.0], ["M9", 224.28, 179.0],
-  ["M9", 267.48, 171.0], ["M9", 267.48, 175.0], ["M9", 267.48, 179.0],
+  ["M9", 31.48, 21.0], ["M9", 31.48, 25.0], ["M9", 31.48, 29.0],
+  ["M9", 74.68, 21.0], ["M9", 74.68, 25.0], ["M9", 74.68, 29.0],
+  ["M9", 117.88, 21.0], ["M9", 117.88, 25.0], ["M9", 117.88, 29.0],
+  ["M9", 182.68, 21.0], ["M9", 182.68, 25.0], ["M9", 182.68, 29.0],
+  ["M9", 225.88, 21.0], ["M9", 225.88, 25.0], ["M9", 225.88, 29.0],
+  ["M9", 269.08, 21.0], ["M9", 269.08, 25.0], ["M9", 269.08, 29.0],
+  ["M9", 31.48, 71.0], ["M9", 31.48, 75.0], ["M9", 31.48, 79.0],
+  ["M9", 74.68, 71.0], ["M9", 74.68, 75.0], ["M9", 74.68, 79.0],
+  ["M9", 117.88, 71.0], ["M9", 117.88, 75.0], ["M9", 117.88, 79.0],
+  ["M9", 182.68, 71.0], ["M9", 182.68, 75.0], ["M9", 182.68, 79.0],
+  ["M9", 225.88, 71.0], ["M9", 225.88, 75.0], ["M9", 225.88, 79.0],
+  ["M9", 269.08, 71.0], ["M9", 269.08, 75.0], ["M9", 269.08, 79.0],
+  ["M9", 31.48, 121.0], ["M9", 31.48, 125.0], ["M9", 31.48, 129.0],
+  ["M9", 74.68, 121.0], ["M9", 74.68, 125.0], ["M9", 74.68, 129.0],
+  ["M9", 117.88, 121.0], ["M9", 117.88, 125.0], ["M9", 117.88, 129.0],
+  ["M9", 182.68, 121.0], ["M9", 182.68, 125.0], ["M9", 182.68, 129.0],
+  ["M9", 225.88, 121.0], ["M9", 225.88, 125.0], ["M9", 225.88, 129.0],
+  ["M9", 269.08, 121.0], ["M9", 269.08, 125.0], ["M9", 269.08, 129.0],
+  ["M9", 31.48, 171.0], ["M9", 31.48, 175.0], ["M9", 31.48, 179.0],
+  ["M9", 74.68, 171.0], ["M9", 74.68, 175.0], ["M9", 74.68, 179.0],
+  ["M9", 117.88, 171.0], ["M9", 117.88, 175.0], ["M9", 117.88, 179.0],
+  ["M9", 182.68, 171.0], ["M9", 182.68, 175.0], ["M9", 182.68, 179.0],
+  ["M9", 225.88, 171.0], ["M9", 225.88, 175.0], ["M9", 225.88, 179.0],
+  ["M9", 269.08, 171.0], ["M9", 269.08, 175.0], ["M9", 269.08, 179.0],
 ]
 sources.VSS = [
   ["M9", 48.28, 21.0], ["M9", 48.28, 25.0], ["M9", 48.28, 29.0],
