@@ -13,11 +13,21 @@ set_propagated_clock [all_clocks]
 source $flow_dir/rc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# the pin blockages of routing are no part of the layout
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] in {M4 M6} && [$box getDX] == [$die getDX]} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
 
 write_def $results/$top.def
 write_verilog $results/$top.v
 write_sdc -no_timestamp $results/$top.sdc
-write_abstract_lef -bloat_occupied_layers $results/$top.lef
+# the level above routes to the pins, so the shapes near the edges stay as drawn
+write_abstract_lef -bloat_factor 1 -edge_detail $abstract_edge_detail $results/$top.lef
 
 # parasitics: the kit has one set of extraction rules, so every corner gets the same file
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -26,7 +36,6 @@ foreach corner {slow typical fast} {
 }
 
 # pins: name, edge, layer and offset along the edge from the die's lower left corner
-set die [$block getDieArea]
 set pin_file [open $results/$top.pins w]
 puts $pin_file "pin\tedge\tlayer\toffset_um"
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {

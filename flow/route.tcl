@@ -26,6 +26,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the level above enters the M5 pins on the north and south edges by a via to M4 or M6, so the block's own
+# wires keep those layers clear of the pins and enter them along M5; final.tcl takes the blockages out again
+set die [$block getDieArea]
+set band [expr {round(($pin_depth + 0.06) * $dbu)}]
+foreach layer {M4 M6} {
+  foreach {low high} [list [$die yMin] [expr {[$die yMin] + $band}] [expr {[$die yMax] - $band}] [$die yMax]] {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$die xMin] $low [$die xMax] $high
+  }
+}
+
 # global route: signals on M2 to M7 with M1 pins, clocks on M4 to M7, M8 and M9 for the grid alone
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25

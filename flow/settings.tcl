@@ -55,6 +55,8 @@ set south_pin_pitch 0.144
 set north_pin_layer M5
 set north_pin_pitch 0.144
 set pin_depth 0.240
+# the abstract keeps the drawn shapes this far from its edges, so the level above finds its way to the pins
+set abstract_edge_detail 1.0
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_L
