@@ -124,24 +124,19 @@ set_output_delay {*}$lite_outside -max [expr {$other_share * $lite_period}] [get
 set_output_delay {*}$lite_outside -min 0 [get_ports {scan_out[7]}]
 
 # resets
-if {$mode eq "shift"} {
-  set_input_delay {*}$core_outside -max [expr {$other_share * $core_period}] [get_ports core_rst_n]
-  set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-  set_input_delay {*}$lite_outside -max [expr {$other_share * $lite_period}] [get_ports lite_rst_n]
-  set_input_delay {*}$lite_outside -min 0 [get_ports lite_rst_n]
-} else {
-  # time the asynchronous clear to output paths that hold valid and ready low while a reset is asserted
-  set sta_preset_clear_arcs_enabled 1
+# both are asynchronous in every mode; scan shift holds the port gates open, so there they reach the synchronizers alone
 
-  # core_rst_n is asynchronous: bound its paths through the synchronizer clear to the outputs to one core_clk period
-  set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
-  # core_rst_n also holds the AXI4-Lite ready outputs low: bound those paths to one period of their own clock, lite_clk
-  set_max_delay -ignore_clock_latency $lite_period -from [get_ports core_rst_n] -to $lite_outputs
-  # core_rst_n is asynchronous and has no hold relation to any clock
-  set_false_path -hold -from [get_ports core_rst_n]
+# time the asynchronous clear to output paths that hold valid and ready low while a reset is asserted
+set sta_preset_clear_arcs_enabled 1
 
-  # lite_rst_n is asynchronous: bound its paths through the synchronizer clear to the outputs to one lite_clk period
-  set_max_delay -ignore_clock_latency $lite_period -from [get_ports lite_rst_n]
-  # lite_rst_n is asynchronous and has no hold relation to any clock
-  set_false_path -hold -from [get_ports lite_rst_n]
-}
+# core_rst_n is asynchronous: bound its paths through the synchronizer clear to the outputs to one core_clk period
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+# core_rst_n also holds the AXI4-Lite ready outputs low: bound those paths to one period of their own clock, lite_clk
+set_max_delay -ignore_clock_latency $lite_period -from [get_ports core_rst_n] -to $lite_outputs
+# core_rst_n is asynchronous and has no hold relation to any clock
+set_false_path -hold -from [get_ports core_rst_n]
+
+# lite_rst_n is asynchronous: bound its paths through the synchronizer clear to the outputs to one lite_clk period
+set_max_delay -ignore_clock_latency $lite_period -from [get_ports lite_rst_n]
+# lite_rst_n is asynchronous and has no hold relation to any clock
+set_false_path -hold -from [get_ports lite_rst_n]
