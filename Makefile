@@ -184,6 +184,26 @@ check-final:
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
 	done; [ $$failed -eq 0 ]
 
+# the whole sign-off: each level to GDS, the sign-off command on each, and the project's own checks of what it
+# does not measure; every step runs, only SIGNOFF PASS passes a level, and the count of failures ends the run
+SIGNOFF_STEPS := final check-final signoff-block pair-final pin-match liberty-accuracy signoff-pair
+.PHONY: signoff signoff-block signoff-pair
+
+signoff:
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAILED: $$step"; }; \
+	done; echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; [ $$failed -eq 0 ]
+
+signoff-block:
+	@mkdir -p build/signoff
+	signoff run signoff/hydra_sme.toml > build/signoff/hydra_sme.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|OPEN|SIGNOFF)" build/signoff/hydra_sme.log; [ $$status -eq 0 ] && tail -1 build/signoff/hydra_sme.log | grep -q "^SIGNOFF PASS"
+
+signoff-pair:
+	@mkdir -p build/signoff
+	signoff run signoff/hydra_pair.toml > build/signoff/hydra_pair.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|OPEN|SIGNOFF)" build/signoff/hydra_pair.log; [ $$status -eq 0 ] && tail -1 build/signoff/hydra_pair.log | grep -q "^SIGNOFF PASS"
+
 # equivalence of the placed netlist with the RTL
 equiv: $(SME)/equiv/equiv.pass
 
