@@ -164,6 +164,15 @@ module hessian
     end
   end
 
-  a_slots_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(full_turn && half_valid));
+  // checks, from the first reset on, since the state before it is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_slots_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(full_turn && half_valid));
 
 endmodule

@@ -297,9 +297,17 @@ module region
     end
   end
 
-  // checks
+  // checks, from the first reset on, since the state before it is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       a_one_access: assert (!(acc_write && acc_read));
     end
   end

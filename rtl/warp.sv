@@ -542,10 +542,18 @@ module warp
 
   assign sample_value = {s_value, 2'b00};
 
-  // checks
+  // checks, from the first reset on, since the state before it is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the quotients stay within 16384 only for a length that is at least the larger offset, as the tracker gives
   always_ff @(posedge clk) begin
-    if (rst_n && divide_start) begin
+    if (rst_n && reset_seen && divide_start) begin
       a_length: assert (warp_pair.length >= 16'(delta_x < 0 ? -delta_x : delta_x)
                         && warp_pair.length >= 16'(delta_y < 0 ? -delta_y : delta_y));
     end
