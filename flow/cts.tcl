@@ -14,17 +14,24 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# a buffer at every port that switches, so that each port drives or loads one cell of known size
+# a buffer at every port that switches, so that each port drives or loads one cell of known size; each is moved
+# next to its pin, since a long wire between the two would make the Liberty view's arc depend on the outside load
 # setup repair takes a port buffer out again on a late path, as on core_rst_n to the AXI4 outputs, so they are kept
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set core [$block getCoreArea]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - round(1.0 * $dbu))}]
+  set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - round(0.27 * $dbu))}]
   foreach iterm [$net getITerms] {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      $inst setLocation $x $y
     }
   }
 }
@@ -178,9 +185,8 @@ for {set cells 0} {$cells < 16} {incr cells} {
   estimate_parasitics -placement
 }
 
-# reset synchronizers ahead of the registers: in scan shift the resets are timed inputs, and their removal at the
-# clear pins counts from the mean arrival; delay on the resets instead would lengthen their paths through the clear
-# pins to the outputs, which have a third of the period
+# reset synchronizers ahead of the registers: their release reaches the outputs through the port gates, which
+# leave a third of the period inside the block
 # a register on a port path may stand 5% of its period from the mean, 47 ps on core_clk and 94 ps on lite_clk
 set sync_lead {core_clk 28.0 lite_clk 50.0}
 set lite_nets [tree_nets $block lite_clk $clock_buffer]

@@ -32,8 +32,7 @@ if {[info exists ::env(SIGNOFF_PARASITICS)] && $::env(SIGNOFF_PARASITICS) ne ""}
 annotate_parasitics $extraction_rules $results/${stage}_before.spef
 report_slack $reports ${stage}_before
 
-# in scan shift the resets are timed inputs, whose removal at the synchronizers wants delay; hold cells
-# there are for misses alone, since the functional pass already keeps a margin at every register
+# scan shift gets hold cells for misses alone, since the functional pass already keeps a margin at every register
 if {$mode eq "shift"} {
   set setup_margin 0.0
   set hold_margin 0.0
