@@ -18,7 +18,7 @@ set die [$block getDieArea]
 # the pin blockages of routing are no part of the layout
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] in {M4 M6} && [$box getDX] == [$die getDX]} {
+  if {[[$box getTechLayer] getName] in {M4 M6 V3 V4} && ([$box getDX] == [$die getDX] || [$box getDY] == [$die getDY])} {
     odb::dbObstruction_destroy $obstruction
   }
 }

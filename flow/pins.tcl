@@ -54,10 +54,10 @@ set macro_bottom [expr {$core_uy - $buffer_height - $macro_halo_y}]
 set y [on_track $stream_pin_layer [expr {$macro_bottom - $stream_band_gap}]]
 foreach west $west_ports {
   set east [regsub {^s_} $west m_]
-  place_pin -pin_name $west -layer $stream_pin_layer -location [list [expr {$die_lx + $pin_depth / 2}] $y] \
-    -pin_size [list $pin_depth 0.024]
-  place_pin -pin_name $east -layer $stream_pin_layer -location [list [expr {$die_ux - $pin_depth / 2}] $y] \
-    -pin_size [list $pin_depth 0.024]
+  place_pin -pin_name $west -layer $stream_pin_layer -location [list [expr {$die_lx + $stream_pin_depth / 2}] $y] \
+    -pin_size [list $stream_pin_depth 0.024]
+  place_pin -pin_name $east -layer $stream_pin_layer -location [list [expr {$die_ux - $stream_pin_depth / 2}] $y] \
+    -pin_size [list $stream_pin_depth 0.024]
   lappend placed_ports $west $east
   set y [expr {$y - $stream_pin_pitch}]
 }

@@ -27,14 +27,31 @@ foreach inst [$block getInsts] {
 }
 
 # the level above enters the M5 pins on the north and south edges by a via to M4 or M6, so the block's own
-# wires keep those layers clear of the pins and enter them along M5; final.tcl takes the blockages out again
+# wires keep those layers clear of the pins and enter them along M5
+set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set band [expr {round(($pin_depth + 0.06) * $dbu)}]
 foreach layer {M4 M6} {
   foreach {low high} [list [$die yMin] [expr {[$die yMin] + $band}] [expr {[$die yMax] - $band}] [$die yMax]] {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$die xMin] $low [$die xMax] $high
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] $low [$die xMax] $high
   }
 }
+
+# the level above ends its M4 wires on the outer part of the west and east pins, where an M4 end of the block's
+# own would be too close; the block enters them by a via on the inner part and leaves no M4 beyond them
+set keepout [expr {round($stream_via_keepout * $dbu)}]
+set depth [expr {round($stream_pin_depth * $dbu)}]
+set beyond [expr {$depth + round(0.3 * $dbu)}]
+foreach {low high} [list [$die xMin] [expr {[$die xMin] + $keepout}] [expr {[$die xMax] - $keepout}] [$die xMax]] {
+  foreach layer {V3 V4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] $low [$die yMin] $high [$die yMax]
+  }
+}
+foreach {low high} [list [expr {[$die xMin] + $depth}] [expr {[$die xMin] + $beyond}] \
+    [expr {[$die xMax] - $beyond}] [expr {[$die xMax] - $depth}]] {
+  odb::dbObstruction_create $block [$tech findLayer M4] $low [$die yMin] $high [$die yMax]
+}
+# final.tcl takes these blockages out again
 
 # global route: signals on M2 to M7 with M1 pins, clocks on M4 to M7, M8 and M9 for the grid alone
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -49,6 +49,9 @@ set north_gap_min 24.0
 # pins
 set stream_pin_layer M4
 set stream_pin_pitch 0.192
+# the level above ends its wires on the outer part of these pins, and the block enters them by a via on the inner part
+set stream_pin_depth 0.480
+set stream_via_keepout 0.300
 set stream_band_gap 6.0
 set south_pin_layer M5
 set south_pin_pitch 0.144
