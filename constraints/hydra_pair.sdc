@@ -157,3 +157,7 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency $lite_period -from [get_ports lite_rst_n]
 # lite_rst_n is asynchronous and has no hold relation to any clock
 set_false_path -hold -from [get_ports lite_rst_n]
+
+# the west instance's port gates drop its stream valids as soon as core_rst_n falls; the east instance is in reset
+# too and clears the registers that take them through its own synchronizer, so that fall needs no bound at the seam
+set_false_path -from [get_ports core_rst_n] -through [get_pins {u_east/s_pix_tvalid u_east/s_side_tvalid}]

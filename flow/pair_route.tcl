@@ -16,8 +16,9 @@ source $flow_dir/rc.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# the abutted nets join an east pin of u_west to the west pin of u_east that it touches, so they need no wire
+# the abutted nets join an east pin of u_west to the west pin of u_east that it touches
 set seam_nets {}
+set seam_points {}
 foreach net [$block getNets] {
   set iterms [$net getITerms]
   if {[llength $iterms] != 2 || [llength [$net getBTerms]]
@@ -36,6 +37,7 @@ foreach net [$block getNets] {
     error "[$net getName] joins pins that do not touch at the seam"
   }
   lappend seam_nets $net
+  lappend seam_points $net [$west_box xMax] [$west_box yCenter]
 }
 if {![llength $seam_nets]} {
   error "no net joins the instances at the seam"
@@ -50,6 +52,54 @@ report_wns -digits 1 > $reports/global_route_wns.rpt
 report_tns -digits 1 >> $reports/global_route_wns.rpt
 
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# a short wire across the seam, within the two touching pins, gives each abutted net the parasitics that
+# extraction needs
+set seam_layer [[ord::get_db_tech] findLayer $stream_pin_layer]
+set half [expr {round(0.06 * [$block getDbUnitsPerMicron])}]
+set encoder [odb::dbWireEncoder]
+foreach {net x y} $seam_points {
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath $seam_layer ROUTED
+  $encoder addPoint [expr {$x - $half}] $y
+  $encoder addPoint [expr {$x + $half}] $y
+  $encoder end
+}
+
+# each outer stream pin repeats as an obstruction in the block's abstract, so a wire that ends on the pin leaves
+# obstruction corners at its end, which the M4 end-of-line keep-out rule forbids; the block keeps M4 clear for
+# 0.3 um past these pins, and the wire is carried 0.1 um into that space
+set stub [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+set stubs 0
+foreach inst [list [$block findInst u_west] [$block findInst u_east]] {
+  set outer [expr {[$inst getName] eq "u_west" ? "west" : "east"}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    lassign [instance_pin_side $iterm] side layer
+    if {$side ne $outer || $layer ne $stream_pin_layer} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set y [$box yCenter]
+    if {$outer eq "west"} {
+      set from [expr {[$box xMin] + [$box getDY] / 2}]
+      set to [expr {[$box xMax] + $stub}]
+    } else {
+      set from [expr {[$box xMax] - [$box getDY] / 2}]
+      set to [expr {[$box xMin] - $stub}]
+    }
+    $encoder append [$net getWire]
+    $encoder newPath $seam_layer ROUTED
+    $encoder addPoint $from $y
+    $encoder addPoint $to $y
+    $encoder end
+    incr stubs
+  }
+}
+puts "stubs past the outer stream pins: $stubs"
 
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fillers

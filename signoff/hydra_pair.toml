@@ -43,11 +43,13 @@ ports = ["west_scan_in*", "west_scan_out*", "east_scan_in*", "east_scan_out*"]
 stage = "layout"
 reason = "each instance's scan chains are stitched by its own placement; the RTL ties the scan outputs low"
 
+# the instances are Liberty views here, which show only their pins; each takes both resets into its domains
+# through its own synchronizers, which the block's own crossing check verifies, and the west instance's port gates
+# reach the east instance's stream valids only while both are in reset (the pair's constraints, resets)
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["core_rst_n", "lite_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset inputs, each taken into its domain by its own synchronizer in each instance"
+reason = "asynchronous reset inputs, taken into each domain by the synchronizers inside each instance, which the block's own sign-off checks"
 
 # port budgets follow from the block's: they count from the mean clock arrival at hydra_sme's registers
 [[timing.port]]
