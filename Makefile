@@ -274,13 +274,22 @@ model-test:
 reset-xcheck:
 	$(call run_four_state,$(RTL_FILES) $(SIM_MODELS) tb/reset_xcheck_tb.sv,$(SME)/xcheck,reset_xcheck_tb)
 
-# layout picture of the placed block for the documents
+# layout picture of the placed block, to look at before the back end
 picture: $(SME)/place/hydra_sme.odb
-	@mkdir -p doc/images $(SME)/xdg
+	@mkdir -p $(SME)/xdg
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(SME))/xdg FLOW_HOME=$(FLOW_HOME) \
 	  DEF_FILE=$(SME)/place/hydra_sme.def IMAGE_FILE=$(abspath $(SME))/place/placed_large.png \
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(SME)/place/picture.log 2>&1
-	$(PYTHON) scripts/shrink_picture.py $(SME)/place/placed_large.png doc/images/hydra_sme_placed.png
+	$(PYTHON) scripts/shrink_picture.py $(SME)/place/placed_large.png $(SME)/place/placed.png
+
+# layout picture of the routed block for the README
+.PHONY: picture-final
+picture-final: $(FINAL)/hydra_sme.def
+	@mkdir -p doc/images $(SME)/xdg
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(SME))/xdg FLOW_HOME=$(FLOW_HOME) \
+	  DEF_FILE=$(FINAL)/hydra_sme.def IMAGE_FILE=$(abspath $(FINAL))/final_large.png \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(FINAL)/picture.log 2>&1
+	$(PYTHON) scripts/shrink_picture.py $(FINAL)/final_large.png doc/images/hydra_sme_final.png
 
 CI_CHECKS := model-test function function-pair reset-xcheck check-placed measure equiv check-floorplan early early-pair
 

@@ -156,7 +156,11 @@ takes about 1,700 cells. ``N_HYP`` is therefore 8, the count nearest the
 plan. The standard cells take 10,682 um2 at synthesis. With 0.073 um2 more
 for each of the 17,032 scan flip-flops, 10% for layout buffers and the
 14,294 um2 of macros, 53% utilization gives a core of 287.658 x 179.820 um
-and a die of 289.818 x 181.980 um. This outline is fixed at RTL freeze.
+and a die of 289.818 x 181.980 um.
+
+RTL freeze is declared at commit 1f12639, with this outline: a die of
+289.818 x 181.980 um and a core of 287.658 x 179.820 um. After freeze an
+RTL change needs a reason from a report, a review or a failing test.
 
 Rate and latency
 ----------------

@@ -44,7 +44,7 @@ The pair testbench ``hydra_pair_tb`` runs one plane through both instances:
 the east instance excludes the west instance's pair on the same frame, and
 times out when the west instance is disabled.
 
-The sign-off command's function checks pass on commit 29a4ce2: all twelve
+The sign-off command's function checks pass on commit 8bfe8cb (run r13): all twelve
 runs in 28 to 31 seconds, 99.5% of lines and 99.0% of branches covered, and
 29 of 30 mutants caught over all modules and 19 of 20 in control logic. The
 two survivors cannot change an output. A FIFO write clock inverted writes

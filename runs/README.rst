@@ -6,11 +6,14 @@ commit whose files reproduce it, the stage reached and its figures. Areas
 are standard cells, taps and macros. Slacks are at the slow corner (SS,
 0.63 V, 100 C) with OCV and uncertainty, and before the clock tree they
 use ideal clocks. Overflow and DRC columns stay empty until the design is
-routed. The records below explain the runs that decided something.
+routed. ``signoff.csv`` holds each level's main figures as the sign-off
+command wrote them with ``--record``, against which later runs are checked. The records below explain the runs that decided something.
 
 - ``hypothesis_count.rst``: the first syntheses and the choice of N_HYP.
 - ``first_placement.rst``: the reset gate on the AXI4-Lite ready outputs.
 - ``placement.rst``: the placed block at eight hypotheses.
 - ``first_signoff.rst``: the first whole sign-off run of the block.
 - ``second_signoff.rst``: the second whole run and the partial run after it.
+- ``third_signoff.rst``: the reset crossing, the grid, the resets in scan shift, the pair's first
+  whole run and the Liberty views (r09 to r13).
 - ``signoff_excerpts.rst``: lines of the sign-off reports behind the README.

@@ -7,3 +7,8 @@ r05-placement,ca21a42,global placement,8,73742,26955.5,52.1,10.5,0.0,-8.0,,,lite
 r06-first-signoff,dda0ce6 with an earlier back end,signoff,8,85572,27866.6,54.2,33.8,0.0,4.9,0,207,whole sign-off FAIL: structure crossings ir drc slack(shift removal) electrical
 r07-second-signoff,6920e51 with the back end of af971ad,signoff,8,87445,28043.8,54.6,7.3,0.0,6.7,2,0,whole sign-off FAIL: structure crossings ir(VSS 3.46%) electrical(core_rst_n buffer) record
 r08-final-ports,af971ad,signoff --only slack electrical,8,87445,28043.8,54.6,8.5,0.0,8.1,2,0,port buffers kept; slack and electrical pass; clock tree 285/297.5 ps insertion 33.6 ps skew
+r09-reset-and-grid,022e721,final views,8,,,,-18.2,-73.5,7.5,2,0,reset crossing and grid fixed; shift-mode removal repair put hold buffers on the core_rst_n trunk
+r10-async-resets,bd26d63,signoff,8,88559,28313.9,54.7,28.1,0.0,4.6,2,0,whole sign-off passes but for three pending rows that it showed mended; IR 1.40% VSS
+r11-port-buffers-placed,bd26d63 with port buffers in global placement (dropped),final views,8,,,,19.9,0.0,5.0,,0,201 of 630 port cells over 5 um from their pins; 223 Liberty boundary faults
+r12-port-buffers-at-pins,6265eb9 without the stream-pin change,final views,8,,,,13.8,0.0,5.0,,0,port buffers moved to their pins after buffer_ports
+r13-stream-pins,8bfe8cb,signoff,8,86035,28126.5,54.4,37.4,0.0,5.0,2,0,SIGNOFF PASS hydra_sme; Liberty views within 8.1 ps of flat timing; pair routed clean

@@ -9,54 +9,63 @@ a frame store over a 128-bit AXI4 manager. It is hardened on ASAP7 with a
 1066.7 MHz core clock and nine SRAM macros, and the chip places it four
 times: two abutted instances for each plane of a biplane C-arm.
 
-![hydra_sme after global placement](doc/images/hydra_sme_placed.png)
+![hydra_sme after routing](doc/images/hydra_sme_final.png)
 
-*hydra_sme after global placement (run r05): six line-buffer SRAMs and the
-two region SRAMs along the north edge, the read FIFO on the south edge by
-the AXI4 pins, stream pins mirrored on the west and east edges.*
+*hydra_sme after routing (run r13, `make picture-final`): six line-buffer
+SRAMs and the two region SRAMs along the north edge, the read FIFO on the
+south edge beside the AXI4 pins, stream pins mirrored on the west and east
+edges, AXI4-Lite, clocks and scan on the north edge.*
 
 ## Status
 
-`hydra_sme` is routed to GDS with its hand-off views (LEF abstract,
-Liberty for SS, TT and FF, netlist, SPEF, SDC and pin-order file), and
-has been through two whole sign-off runs. It is **not signed off**: the
-last whole run (r07) failed on a reset crossing, on IR drop on VSS, on
-the list of constant outputs and unread inputs (now listed, not yet
-rerun), on one port buffer (fixed, checked by a partial run) and on the
-missing run record. `hydra_pair` (596.916 x 199.260 um, two abutted
-instances with 1,144 port buffers in an 8.64 um margin) is placed and
-routed against a pin-access copy of the block's abstract; its pin-match
-check passes, its Liberty comparison misses by up to 169 ps on 11 of
-1,512 boundary paths, and sign-off counts its port budgets from the clock
-port, not from the block's register arrival (design review DR-13), so it
-is not signed off either. Open items are listed in `signoff/pending`. The
-figures below come from runs r05 to r08 of `runs/runs.csv`; the layout
-figures from the back end of commit af971ad.
+`hydra_sme` is **signed off**: the whole run of `signoff run
+signoff/hydra_sme.toml` on run r13 ends in `SIGNOFF PASS` (28 checks
+passed, none open), and the project's own checks of the final layout pass
+(clock trees, scan shift through all eight chains, four-state reset,
+utilization and SLVT share). Its hand-off views are built by `make final`:
+GDS, LEF abstract, Liberty for SS, TT and FF, netlist, SPEF, SDC and the
+pin-order file.
+
+`hydra_pair` (596.916 x 199.260 um, two abutted instances with their port
+buffers) is routed against the block's own LEF abstract, its pin-match
+check passes and the block's Liberty views agree with flat timing of both
+instances within 10 ps on every boundary path. It is **not signed off**:
+sign-off counts its port budgets from the clock port, because the pair has
+no registers of its own, so the block's clock insertion falls into every
+budget (design review DR-13). This is listed as a fault of the command in
+`signoff/pending`, with flat timing standing in. The other items of the
+pair's first whole run are mended (`runs/third_signoff.rst`).
+
+RTL freeze is declared at commit 1f12639, with a die of 289.818 x
+181.980 um and a core of 287.658 x 179.820 um (implementation plan,
+Size). The figures below come from run r13 of `runs/runs.csv`, made from
+commit 8bfe8cb.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | pixel rate | at least 266.6 Mpixel/s | 266.67 Mpixel/s | sign-off bench, workload run |
 | stream pass-through | at most 4 cycles | 3 cycles | sign-off bench |
 | region write-back after last pixel | at most 40,000 cycles | 18,858 cycles | sign-off bench |
-| setup at SS, 937.5 ps, 28 ps uncertainty, 5% OCV | slack at least 0 | +8.5 ps, extracted | run r08 |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +23.0 ps at SS, +8.1 ps at FF; shift +5.6 ps | run r08 |
-| SLVT share | at most 35% of cells | 20.2% | run r08 |
-| starting utilization | 53% | 52.1% placed, 54.6% final | runs r05, r08 |
-| placed cells | about 50,000 | 87,445 final (N_HYP = 8) | run r08 |
-| insertion delay, both clocks | at most 350 ps | 285.0 ps core_clk, 297.5 ps lite_clk at SS | run r08 |
-| clock skew | within 80 ps | 33.6 ps across both clocks at SS | run r08 |
-| static IR drop in the block | at most 2% per rail | VDD 1.96%, VSS 3.46% (fails) | run r07 |
-| DRC and LVS | no marker beyond a stock block's | 0 markers, LVS clean | run r07 |
-| Liberty boundary timing against extracted | within 10 ps | 11 of 1,512 boundary paths beyond, worst 169 ps (fails) | `make liberty-accuracy`, pair |
-| east pins mirror west pins | same offset, layer, order | 84 of 84 pairs match in the LEF abstract | `make pin-match` |
+| setup at SS, 937.5 ps, 28 ps uncertainty, 5% OCV | slack at least 0 | +37.4 ps | sign-off, r13 |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +9.5 ps at SS, +5.0 ps at FF, both modes | sign-off, r13 |
+| SLVT share | at most 35% of cells | 22.3% placed, 20.7% final | `make measure`, `make check-final`, r13 |
+| starting utilization | 53% | 52.1% placed, 54.4% final | `make measure`, `make check-final`, r13 |
+| placed cells | about 50,000 | 86,035 final (N_HYP = 8) | sign-off, r13 |
+| insertion delay, both clocks | at most 350 ps | 275.5 ps core_clk, 281.0 ps lite_clk at SS | `make clock-tree`, r13 |
+| clock skew | within 80 ps | 27.4 ps across both clocks at SS | `make clock-tree`, r13 |
+| static IR drop in the block | at most 2% per rail | VSS 1.40%, VDD 0.93% | sign-off, r13 |
+| DRC and LVS | no marker beyond a stock block's | 0 markers, LVS clean | sign-off, r13 |
+| Liberty boundary timing against extracted | within 10 ps | 0 of 1,512 boundary paths beyond, worst 8.1 ps | `make liberty-accuracy`, r13 |
+| east pins mirror west pins | same offset, layer, order | 84 of 84 pairs match in the LEF abstract | `make pin-match`, r13 |
 | coverage of lines and branches | at least 90% | 99.5% and 99.0% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off mutants |
+| pair port budgets | from the block's register clock arrival | -328 ps output setup, -308 ps input hold at SS, counted from the clock port (open) | pair sign-off, r10 |
 
-RTL freeze is not declared: the reset crossing may still need an RTL
-change.
-
-The cell count exceeds the plan's estimate; `runs/hypothesis_count.rst`
-explains why and how the hypothesis count was chosen.
+The IR figure rests on an assumed bump map (integration notes, Power), and
+every figure that involves the SRAMs is an estimate, since their timing
+views are typical only and their layout is a black box. The cell count
+exceeds the plan's estimate; `runs/hypothesis_count.rst` explains why and
+how the hypothesis count was chosen.
 
 ## Building and testing
 
@@ -74,10 +83,19 @@ eleven minutes on 15 cores from a clean clone. `.ci/run` installs what it needs 
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make final` (GDS and views), `make check-final`
-(clock tree, scan shift and reset simulations of the final netlist), `make equiv`,
-`make measure` (utilization and SLVT share), `make picture` (the layout
-picture above) and `make synth-pair`. Each stage saves its database under
-`build/` and is redone only when the content of its inputs changes.
+(clock tree, scan shift and reset simulations of the final netlist,
+utilization and SLVT share), `make equiv`, `make measure` (utilization and
+SLVT share of the placed block), `make picture-final` (the picture above),
+the pair's `make pair-final`, `make pin-match` and `make liberty-accuracy`
+(flat timing of both instances against the Liberty views), and
+
+    make signoff
+
+which rebuilds both levels from a clean checkout to GDS, runs the sign-off
+command on each and the project's own checks, and fails unless every level
+gives `SIGNOFF PASS` and every check passes. A whole run takes about an
+hour on 15 cores. Each stage saves its database under `build/` and is
+redone only when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff`, OpenROAD,
 Yosys, Verilator, Python 3.11 with pytest (and Pillow for the picture),
