@@ -12,3 +12,4 @@ r10-async-resets,bd26d63,signoff,8,88559,28313.9,54.7,28.1,0.0,4.6,2,0,whole sig
 r11-port-buffers-placed,bd26d63 with port buffers in global placement (dropped),final views,8,,,,19.9,0.0,5.0,,0,201 of 630 port cells over 5 um from their pins; 223 Liberty boundary faults
 r12-port-buffers-at-pins,6265eb9 without the stream-pin change,final views,8,,,,13.8,0.0,5.0,,0,port buffers moved to their pins after buffer_ports
 r13-stream-pins,8bfe8cb,signoff,8,86035,28126.5,54.4,37.4,0.0,5.0,2,0,SIGNOFF PASS hydra_sme; Liberty views within 8.1 ps of flat timing; pair routed clean
+r13-pair,8bfe8cb,signoff (hydra_pair),8,1144,105565.8,90.1,-314.1,,-297.0,,0,pair: 26 checks pass (DRC LVS IR routing levels); mutants 20 of 30 fail; port budgets from the clock port (DR-13) open; IR 0.29%

@@ -94,6 +94,14 @@ slack                  port budgets counted from the clock port (design review
                        DR-13): -328 ps output setup and -308 ps input hold at SS
 ====================== ==========================================================
 
+The second whole run of the pair, on r13, passes 26 checks, DRC, LVS,
+routing, IR drop (0.29%) and levels among them. It fails the mutant check
+(20 of 30 caught against 26, 16 of 20 in control logic), because the
+pair's bench plays one case through both instances and the survivors lie
+deep in the instances' tracker, pairing and line-buffer logic. The port
+budgets stay open as above: -314 ps output setup and -297 ps input hold at
+SS, counted from the clock port.
+
 Liberty views
 -------------
 
