@@ -83,7 +83,7 @@ reset simulation, synthesis, floorplan and global placement of
 `hydra_sme`, the checks of the placed design and its floorplan,
 equivalence of the placed netlist with the RTL, and the early sign-off of
 both levels. It ends with a line `N passed, N failed` and takes about
-eleven minutes on 15 cores from a clean clone. `.ci/run` installs what it needs and calls it.
+fifteen minutes on 15 cores from a clean clone. `.ci/run` installs what it needs and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make final` (GDS and views), `make check-final`
