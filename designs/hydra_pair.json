@@ -64,9 +64,13 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 30,
     "plusargs": [
-      "+test=pair"
+      "+test=pair",
+      "+test=pair_upstream",
+      "+test=pair_tracking",
+      "+test=pair_sizes",
+      "+test=pair_crowd"
     ]
   },
   "spec": "doc/spec.rst",

@@ -40,10 +40,6 @@ registers       reset values, strobes, W1C, SLVERR, channel orders, settings
                 written in mid-frame
 =============== ==============================================================
 
-The pair testbench ``hydra_pair_tb`` runs one plane through both instances:
-the east instance excludes the west instance's pair on the same frame, and
-times out when the west instance is disabled.
-
 The sign-off command's function checks pass on commit 8bfe8cb (run r13): all twelve
 runs in 28 to 31 seconds, 99.5% of lines and 99.0% of branches covered, and
 29 of 30 mutants caught over all modules and 19 of 20 in control logic. The
@@ -52,6 +48,43 @@ half a cycle early to a slot that the warp never reads in the same cycle,
 because it stops at 128 reads in flight. The back-end sequencer's
 ``warp_start`` without a reset differs only in the first cycle of reset,
 whose readers are reset by the same signal.
+
+Pair testbench runs
+-------------------
+
+The pair testbench ``hydra_pair_tb`` runs one plane through both instances,
+whose outputs are compared with the model frame by frame. Each run reads one
+case for each instance, named after the run, and checks the east instance's
+sideband words, the pass-through, and for both instances the status and
+result registers, the read sequence and the write-back. Every setting of
+both instances is read back after each frame's register writes. In every
+run a second register write is offered while the first one's response is
+held back, and the run ends with a lite reset that catches a write waiting
+behind an unanswered one.
+
+=============== ==============================================================
+run             what it plays through both instances
+=============== ==============================================================
+pair            the east instance excludes the west instance's pair on the
+                same frame, and times out when the west instance is disabled
+pair_upstream   the west instance is not the first of its plane and takes
+                its upstream word from the pair's input, which sends it after
+                and during the frame, stale, with the pair bit clear, replaced
+                by a later stale word, or not at all
+pair_tracking   nine frames of two stents that move and turn among decoy
+                markers, with heavy length weights, and one east marker that
+                fades for a frame
+pair_sizes      32 x 16 and 512 x 16 frames, markers that only the
+                half-resolution scale detects, and thresholds at a window's
+                exact strength at both scales and at several columns
+pair_crowd      more than 32 qualifying pairs in both instances, so that
+                pairs replace weaker ones while each instance keeps its track
+=============== ==============================================================
+
+The five runs take 16 seconds together. A sign-off run of the pair's
+function checks with these runs covers 99.0% of lines and 97.9% of
+branches, and catches 30 of 30 mutants over all modules and 20 of 20 in
+control logic.
 
 Checks of the project's own
 ---------------------------

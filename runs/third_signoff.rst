@@ -98,7 +98,12 @@ The second whole run of the pair, on r13, passes 26 checks, DRC, LVS,
 routing, IR drop (0.29%) and levels among them. It fails the mutant check
 (20 of 30 caught against 26, 16 of 20 in control logic), because the
 pair's bench plays one case through both instances and the survivors lie
-deep in the instances' tracker, pairing and line-buffer logic. The port
+deep in the instances' tracker, pairing and line-buffer logic. Four runs
+were then added to the pair's bench (upstream words, tracking, frame sizes
+and thresholds, a crowded pair table) with read-back of every setting and a
+lite reset behind an unanswered write; a partial run of the function
+checks then caught 30 of 30 and 20 of 20, covered 99.0% of lines and 97.9%
+of branches, and the gate-level runs passed from every start. The port
 budgets stay open as above: -314 ps output setup and -297 ps input hold at
 SS, counted from the clock port.
 

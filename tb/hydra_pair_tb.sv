@@ -3,24 +3,28 @@
 module hydra_pair_tb;
 
   localparam int FRAME_WORDS = 32;
-  localparam int MAX_FRAMES = 8;
-  localparam int MAX_PIXELS = 32768;
+  localparam int MAX_FRAMES = 16;
+  localparam int MAX_PIXELS = 65536;
   localparam int MAX_WRITES = 512;
-  localparam int MAX_BEATS = 4096;
+  localparam int MAX_BEATS = 8192;
   localparam int REGION_BEATS = 1024;
   localparam int WEST = 0, EAST = 1;
 
   // frame record fields, as tests/gen_cases.py writes them
   localparam int WIDTH = 0, HEIGHT = 1, PIXEL_OFFSET = 2, FLAGS = 3;
+  localparam int UP1_LO = 4, UP1_HI = 5, UP1_DELAY = 6, UP2_LO = 7, UP2_HI = 8, UP2_DELAY = 9;
   localparam int SIDE_LO = 10, SIDE_HI = 11, BEST_A = 12, BEST_B = 13, COUNTS = 14;
   localparam int FRAME_COUNT = 15, STATUS_BITS = 16;
   localparam int READS = 17, READ_HASH_LO = 18, READ_HASH_HI = 19;
   localparam int REGION_HASH_LO = 22, REGION_HASH_HI = 23, REGION_SLOT = 24;
   localparam int FRAME_BASE = 25, FRAME_STRIDE = 26, REGION_BASE = 27, BEAT_GAP = 30;
-  localparam int PROCESSED = 1 << 0, PAIR = 1 << 1;
+  localparam int PROCESSED = 1 << 0, PAIR = 1 << 1, DRIVE1 = 1 << 4, DRIVE2 = 1 << 5;
 
   localparam logic [11:0] REG_STATUS = 12'h008, REG_BEST_A = 12'h080, REG_BEST_B = 12'h084;
   localparam logic [11:0] REG_COUNTS = 12'h088, REG_FRAME_COUNT = 12'h08C;
+  localparam logic [11:0] REG_ID = 12'h000, REG_IRQ_ENABLE = 12'h00C;
+  localparam logic [11:0] REG_MISS_COST = 12'h028, REG_AVG_WEIGHT = 12'h02C, REG_CONFIG = 12'h090;
+  localparam int SETTINGS = 24;
   localparam logic [63:0] HASH_START = 64'hCBF29CE484222325;
   localparam logic [63:0] HASH_PRIME = 64'h100000001B3;
 
@@ -156,6 +160,15 @@ module hydra_pair_tb;
   logic [18:0] pass_queue [$];
   longint      pass_cycle [$];
   int          max_passthrough = 0;
+  int          stream_count = 0;
+
+  // settings as written, one word for each offset from 0x000 to 0x05C
+  logic [31:0] written [2][SETTINGS];
+  logic [31:0] field_mask [SETTINGS] = '{
+    32'h0, 32'h0000_0007, 32'h0, 32'h0000_00FE, 32'h0FFF_0FFF, 32'h00FF_FFFF, 32'h0000_FFFF,
+    32'h0FFF_0FFF, 32'h0000_1F1F, 32'h00FF_FFFF, 32'h0000_FFFF, 32'h0000_00FF, 32'h000F_FFFF,
+    32'hFFFF_FFF0, 32'h0000_FFF0, 32'hFFFF_FF00, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+    32'h0000_00FF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_00FF};
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.9375;
@@ -207,7 +220,7 @@ module hydra_pair_tb;
     string root;
     int handle;
     if (!$value$plusargs("cases=%s", root)) root = "tests/cases";
-    folders = '{{root, "/pair_west"}, {root, "/pair_east"}};
+    folders = '{{root, "/", test_name, "_west"}, {root, "/", test_name, "_east"}};
     names = '{"frames.hex", "pixels.hex", "writes.hex", "regions.hex"};
     for (int side = 0; side < 2; side++) begin
       foreach (names[n]) begin
@@ -236,7 +249,7 @@ module hydra_pair_tb;
       fail("case files", "pair frame files disagree");
       $finish;
     end
-    $display("CHECK pair case loaded, %0d frames", frame_total);
+    $display("CHECK %s case loaded, %0d frames", test_name, frame_total);
   endtask
 
   // AXI4-Lite manager of one instance
@@ -280,6 +293,60 @@ module hydra_pair_tb;
       fail("lite write response", $sformatf("%s offset %h resp %0d", side_name(side), address, lite_bresp[side]));
     settle();
     lite_bready[side] = 1'b0;
+    if (address[11:2] < SETTINGS && address != REG_STATUS) written[side][address[11:2]] = data;
+  endtask
+
+  // a second write offered while the first one's response is held back
+  task automatic overlapped_writes(input int side, input logic [11:0] first, input logic [11:0] second);
+    bit address_done [2], data_done [2];
+    int responses, edges, current;
+    address_done = '{1'b0, 1'b0};
+    data_done = '{1'b0, 1'b0};
+    responses = 0;
+    current = 0;
+    settle();
+    lite_bready[side] = 1'b0;
+    lite_awaddr[side] = first;
+    lite_wdata[side] = written[side][first[11:2]];
+    lite_wstrb[side] = 4'hF;
+    lite_awvalid[side] = 1'b1;
+    lite_wvalid[side] = 1'b1;
+    for (edges = 0; edges < 400 && !(current == 2 && responses == 2); edges++) begin
+      bit address_now, data_now, response_now;
+      @(posedge lite_clk);
+      address_now = lite_awvalid[side] && lite_awready[side];
+      data_now = lite_wvalid[side] && lite_wready[side];
+      response_now = lite_bvalid[side] && lite_bready[side];
+      if (response_now) begin
+        responses++;
+        if (lite_bresp[side] != 2'b00)
+          fail("overlapped write response", $sformatf("%s resp %0d", side_name(side), lite_bresp[side]));
+      end
+      settle();
+      if (current < 2) begin
+        address_done[current] |= address_now;
+        data_done[current] |= data_now;
+        if (address_now) lite_awvalid[side] = 1'b0;
+        if (data_now) lite_wvalid[side] = 1'b0;
+        if (address_done[current] && data_done[current]) begin
+          current++;
+          if (current == 1) begin
+            lite_awaddr[side] = second;
+            lite_wdata[side] = written[side][second[11:2]];
+            lite_awvalid[side] = 1'b1;
+            lite_wvalid[side] = 1'b1;
+          end
+        end
+      end
+      lite_bready[side] = edges >= 12;
+    end
+    settle();
+    lite_bready[side] = 1'b0;
+    lite_awvalid[side] = 1'b0;
+    lite_wvalid[side] = 1'b0;
+    if (current != 2 || responses != 2)
+      fail("overlapped writes", $sformatf("%s %0d of 2 accepted, %0d responses", side_name(side), current, responses));
+    repeat (8) @(posedge lite_clk);
   endtask
 
   task automatic lite_read(input int side, input logic [11:0] address, output logic [31:0] data);
@@ -320,6 +387,71 @@ module hydra_pair_tb;
     lite_read(side, address, data);
     if (data !== want)
       fail(name, $sformatf("%s offset %h read %h, expected %h", side_name(side), address, data, want));
+  endtask
+
+  // a lite reset while a second write waits behind an unanswered one: the second write takes
+  // effect only if both of its channels were accepted
+  task automatic write_across_lite_reset(input int side);
+    logic [31:0] kept, changed;
+    bit address_done, data_done, first_done;
+    int edges;
+    kept = written[side][REG_AVG_WEIGHT[11:2]];
+    changed = kept ^ 32'h5A;
+    first_done = 1'b0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    settle();
+    lite_bready[side] = 1'b0;
+    lite_awaddr[side] = REG_MISS_COST;
+    lite_wdata[side] = written[side][REG_MISS_COST[11:2]];
+    lite_wstrb[side] = 4'hF;
+    lite_awvalid[side] = 1'b1;
+    lite_wvalid[side] = 1'b1;
+    for (edges = 0; edges < 24; edges++) begin
+      bit address_now, data_now;
+      @(posedge lite_clk);
+      address_now = lite_awvalid[side] && lite_awready[side];
+      data_now = lite_wvalid[side] && lite_wready[side];
+      settle();
+      if (address_now) lite_awvalid[side] = 1'b0;
+      if (data_now) lite_wvalid[side] = 1'b0;
+      if (first_done) begin
+        address_done |= address_now;
+        data_done |= data_now;
+      end else if (!lite_awvalid[side] && !lite_wvalid[side]) begin
+        first_done = 1'b1;
+        lite_awaddr[side] = REG_AVG_WEIGHT;
+        lite_wdata[side] = changed;
+        lite_awvalid[side] = 1'b1;
+        lite_wvalid[side] = 1'b1;
+      end
+    end
+    if (!first_done || !lite_bvalid[side]) fail("held write", $sformatf("%s first write not answered", side_name(side)));
+    lite_rst_n = 1'b0;
+    settle();
+    lite_awvalid[side] = 1'b0;
+    lite_wvalid[side] = 1'b0;
+    repeat (10) @(posedge lite_clk);
+    #(period_ns / 4.0);
+    lite_rst_n = 1'b1;
+    repeat (6) @(posedge lite_clk);
+    if (address_done && data_done) written[side][REG_AVG_WEIGHT[11:2]] = changed;
+    expect_register(side, REG_AVG_WEIGHT, written[side][REG_AVG_WEIGHT[11:2]], "write held over a lite reset");
+    lite_write(side, REG_AVG_WEIGHT, kept);
+  endtask
+
+  task automatic check_settings(input int side, input int f);
+    logic [31:0] data;
+    string name;
+    name = $sformatf("frame %0d %s", f, side_name(side));
+    expect_register(side, REG_ID, 32'h4853_4D45, {name, " ID"});
+    expect_register(side, REG_CONFIG, 32'd8, {name, " CONFIG"});
+    for (int n = 1; n < SETTINGS; n++) begin
+      if (n == 2) continue;
+      lite_read(side, 12'(4 * n), data);
+      if ((data & field_mask[n]) !== (written[side][n] & field_mask[n]))
+        fail({name, " settings"}, $sformatf("offset %h read %h, written %h", 12'(4 * n), data, written[side][n]));
+    end
   endtask
 
   task automatic apply_writes(input int side, input int f);
@@ -418,6 +550,7 @@ module hydra_pair_tb;
       s_pix_tlast = (x == width - 1);
       poke_valid = 1'b1;
       poke_data = pixel_data[offset + n];
+      stream_count = n + 1;
       for (int side = 0; side < 2; side++)
         poke_address[side] = record(side, f, FRAME_BASE) + 32'(y * record(side, f, FRAME_STRIDE) + 2 * x);
       @(posedge core_clk);
@@ -427,6 +560,23 @@ module hydra_pair_tb;
       s_pix_tdata = 16'($urandom);
       repeat (gap - 1) @(posedge core_clk);
     end
+  endtask
+
+  task automatic drive_upstream(input logic [63:0] word, input int delay, input int total, input int gap);
+    if (delay < 0) begin
+      while (!(stream_count >= total + delay / gap)) @(posedge core_clk);
+    end else begin
+      while (!(stream_count >= total)) @(posedge core_clk);
+      repeat (delay) @(posedge core_clk);
+    end
+    @(posedge core_clk);
+    settle();
+    s_side_tdata = word;
+    s_side_tvalid = 1'b1;
+    @(posedge core_clk);
+    settle();
+    s_side_tvalid = 1'b0;
+    s_side_tdata = {$urandom, $urandom};
   endtask
 
   task automatic check_instance(input int side, input int f);
@@ -478,8 +628,14 @@ module hydra_pair_tb;
 
   task automatic run_frame(input int f);
     logic [63:0] want;
+    int flags, total, gap;
+    flags = record(WEST, f, FLAGS);
+    total = record(WEST, f, WIDTH) * record(WEST, f, HEIGHT);
+    gap = record(WEST, f, BEAT_GAP);
     for (int side = 0; side < 2; side++) begin
       apply_writes(side, f);
+      if (f == 0) overlapped_writes(side, REG_MISS_COST, REG_IRQ_ENABLE);
+      check_settings(side, f);
       ar_count[side] = 0;
       ar_hash[side] = HASH_START;
       aw_count[side] = 0;
@@ -488,7 +644,14 @@ module hydra_pair_tb;
       w_queue[side].delete();
     end
     side_queue.delete();
-    stream_frame(f);
+    stream_count = 0;
+    fork
+      stream_frame(f);
+      if (flags & DRIVE1)
+        drive_upstream({record(WEST, f, UP1_HI), record(WEST, f, UP1_LO)}, int'(record(WEST, f, UP1_DELAY)), total, gap);
+      if (flags & DRIVE2)
+        drive_upstream({record(WEST, f, UP2_HI), record(WEST, f, UP2_LO)}, int'(record(WEST, f, UP2_DELAY)), total, gap);
+    join
     for (int n = 0; n < 200000 && side_queue.size() == 0; n++) @(posedge core_clk);
     for (int side = 0; side < 2; side++) begin
       if (record(side, f, FLAGS) & PAIR) begin
@@ -520,7 +683,10 @@ module hydra_pair_tb;
       lite_arvalid[side] = 1'b0;
       lite_rready[side] = 1'b0;
       poke_address[side] = '0;
+      written[side] = '{default: '0};
+      written[side][4] = 32'h0800_0800;
     end
+    s_side_tdata = {$urandom, $urandom};
     load_case();
     repeat (4) @(posedge core_clk);
     #(period_ns / 4.0);
@@ -533,8 +699,12 @@ module hydra_pair_tb;
     lite_rst_n = 1'b1;
     repeat (6) @(posedge core_clk);
     for (int f = 0; f < frame_total; f++) run_frame(f);
+    for (int side = 0; side < 2; side++) begin
+      write_across_lite_reset(side);
+      check_settings(side, frame_total);
+    end
     if (protocol_errors[WEST] != 0 || protocol_errors[EAST] != 0) fail("frame store protocol", "errors");
-    $display("CHECK pair: %0d failures", errors);
+    $display("CHECK %s: %0d failures", test_name, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

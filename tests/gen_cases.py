@@ -823,6 +823,204 @@ def case_pair():
     return [west, east]
 
 
+def pair_frame(west, east, rows, number, west_drives=(), note=""):
+    """One frame of the plane: the west instance's word is the east instance's upstream word."""
+    west.random = random.Random(number)
+    west_result = west.add_frame(rows, drives=west_drives, note=note)
+    drives = [(west_result.sideband, 0)] if west_result.processed else []
+    east.random = random.Random(number)
+    east_result = east.add_frame(rows, drives=drives, note=note)
+    return west_result, east_result
+
+
+def pair_cases(name):
+    west = Case(f"{name}_west", seed=1)
+    east = Case(f"{name}_east", seed=1)
+    return west, east
+
+
+def three_stents(width, height, seed, shift=0.0):
+    frame = scene(width, height, seed=seed)
+    stents = [
+        [(8.3 + shift, 6.4), (27.6 + shift, 9.2)],
+        [(36.2 - shift, 8.6), (56.1 - shift, 10.3)],
+        [(20.4, 22.7 + shift), (44.8, 25.1 + shift)],
+    ]
+    for points, contrast in zip(stents, (2600.0, 2100.0, 1700.0)):
+        markers(frame, points, contrast=contrast)
+    return frame.frame()
+
+
+def case_pair_upstream():
+    """The west instance is not the first of its plane, so its upstream word comes from the port."""
+    width, height = 64, 32
+    west, east = pair_cases("pair_upstream")
+    far_cfg = base_config(width, height)
+    west_cfg = base_config(width, height, first_of_plane=False, upstream_timeout=2500)
+    east_cfg = base_config(width, height, first_of_plane=False, upstream_timeout=20000,
+                           frame_base=0x40000FC0, region_base=0x48000000)
+    west.configure(west_cfg, full=True)
+    east.configure(east_cfg, full=True)
+    far = hm.HydraModel(n_hyp=N_HYP)
+    plans = (
+        ("word after the frame", "same", 600),
+        ("no word", None, 0),
+        ("word during the frame", "same", -400),
+        ("stale word of the frame before", "stale", 100),
+        ("word with the pair bit clear", "clear", 200),
+        ("right word replaced by a later stale one", "replaced", 50),
+        ("word after the frame", "same", 300),
+    )
+    previous = None
+    for n, (text, kind, delay) in enumerate(plans):
+        rows = three_stents(width, height, 1200 + n, shift=0.3 * n)
+        word = far.process_frame(far_cfg, rows, None).sideband
+        drives = []
+        if kind == "same":
+            drives = [(word, delay)]
+        elif kind == "stale":
+            drives = [(previous, delay)]
+        elif kind == "clear":
+            drives = [(word & ~((1 << 61) - 1), delay)]
+        elif kind == "replaced":
+            drives = [(word, delay), (previous, delay + 4)]
+        west_result, east_result = pair_frame(west, east, rows, n, drives, note=text)
+        expect(west_result.pair_found and east_result.pair_found, f"{text}: both pair")
+        if kind == "same":
+            expect(avoids(west_result, word), "the west instance excludes the upstream stent")
+        elif kind != "clear":
+            expect(west_result.upstream_timeout, f"{text}: the west instance times out")
+        expect(avoids(east_result, west_result.sideband), "the east instance takes another stent")
+        previous = word
+    return [west, east]
+
+
+def case_pair_tracking():
+    """Two stents that move and turn through many frames, with decoys and a faded marker."""
+    width, height = 64, 64
+    west, east = pair_cases("pair_tracking")
+    generator = random.Random(5)
+    west_cfg = base_config(width, height, weight_disp=24, weight_len=96, weight_angle=8,
+                           miss_cost=5000, spacing_min=8, spacing_max=40, avg_weight=96)
+    east_cfg = dataclasses.replace(west_cfg, first_of_plane=False, upstream_timeout=20000,
+                                   weight_disp=16, weight_len=160, weight_angle=4,
+                                   miss_cost=3000, frame_base=0x40000FC0,
+                                   region_base=0x48000000)
+    west.configure(west_cfg, full=True)
+    east.configure(east_cfg, full=True)
+    for n in range(9):
+        frame = scene(width, height, seed=1300 + n)
+        first, second = rotated((18.0 + 2.0 * n, 14.0 + 0.5 * n), 10.0 + 0.4 * n, 6.0 * n)
+        third, fourth = rotated((40.0 - 1.5 * n, 44.0), 9.0 - 0.3 * n, 170.0 - 8.0 * n)
+        markers(frame, [first, second], contrast=2600.0)
+        if n == 6:
+            markers(frame, [third], contrast=1800.0)
+        else:
+            markers(frame, [third, fourth], contrast=1800.0)
+        decoys = [(generator.uniform(6, 58), generator.uniform(30, 58)) for _ in range(2)]
+        markers(frame, decoys, contrast=1500.0)
+        west_result, east_result = pair_frame(
+            west, east, frame.frame(), n,
+            note="faded east marker" if n == 6 else "two turning stents with decoys")
+        expect(west_result.pair_found, f"west pair in frame {n}")
+        expect(not east_result.pair_found or avoids(east_result, west_result.sideband),
+               f"east avoids the west stent in frame {n}")
+    return [west, east]
+
+
+def case_pair_sizes():
+    """Frame sizes, scales and thresholds that both instances see alike."""
+    west, east = pair_cases("pair_sizes")
+    east_changes = dict(first_of_plane=False, upstream_timeout=20000, frame_base=0x40000FC0,
+                        region_base=0x48000000)
+
+    # without weights each frame's first qualifying pair wins over the track of the frame before
+    def configure(cfg, full=False):
+        cfg = dataclasses.replace(cfg, weight_disp=0, weight_len=0, weight_angle=0)
+        west.configure(cfg, full=full)
+        east.configure(dataclasses.replace(cfg, **east_changes), full=full)
+
+    # the smallest frame, then one wider than 256 pixels
+    small = base_config(32, 16, spacing_min=8)
+    configure(small, full=True)
+    frame = scene(32, 16, seed=1400)
+    markers(frame, [(6.4, 7.6), (25.3, 8.2)], contrast=2400.0)
+    pair_frame(west, east, frame.frame(), 0, note="smallest frame")
+
+    wide = base_config(512, 16, spacing_min=8)
+    configure(wide)
+    frame = scene(512, 16, seed=1401, gradient=(0.5, 0.0))
+    first, second = (300.3, 7.4), (331.8, 8.7)
+    markers(frame, [(120.5, 8.1), first, second, (470.2, 7.6), (501.4, 8.3)], contrast=2200.0)
+    west_result, east_result = pair_frame(west, east, frame.frame(), 1, note="512 wide")
+    expect(west_result.pair_found and east_result.pair_found, "wide frame pairs")
+
+    # large markers that only the half-resolution scale takes, one stent for each instance
+    large = base_config(64, 32, spacing_min=8, spacing_max=60, nms_radius=6, excl_radius=6)
+    configure(large)
+    frame = scene(64, 32, seed=1402)
+    markers(frame, [(12.6, 9.3), (34.2, 12.8)], contrast=3200.0, sigma=2.6)
+    markers(frame, [(30.7, 23.5), (55.4, 21.2)], contrast=2600.0, sigma=2.6)
+    west_result, east_result = pair_frame(west, east, frame.frame(), 2,
+                                          note="half-resolution markers")
+    expect(west_result.pair_found and east_result.pair_found, "half-resolution pairs")
+    for result in (west_result, east_result):
+        expect(all(peak.scale == hm.SCALE_HALF for peak in result.peaks if peak.valid),
+               "all peaks at half resolution")
+
+    # the threshold at the strongest window and one below it, one scale at a time, and at
+    # half resolution for markers at each column of a line buffer word
+    number = 3
+    places = [(hm.SCALE_FULL, 15.3), (hm.SCALE_HALF, 15.3)]
+    places += [(hm.SCALE_HALF, 16.0 + 2.0 * column) for column in range(1, 4)]
+    for scale, x in places:
+        shifts = (0, 31) if scale == hm.SCALE_FULL else (31, 0)
+        exact = base_config(32, 16, kernel_full=KERNEL_WIDE, kernel_half=KERNEL_WIDE,
+                            norm_shift_full=shifts[0], norm_shift_half=shifts[1])
+        frame = scene(32, 16, seed=1410 + number)
+        frame.add_marker(x, 7.6, 600.0, 1.2)
+        frame.add_marker(x + 0.8, 7.9, 300.0, 2.0)
+        rows = frame.frame()
+        strongest = strongest_window(exact, rows, scale)
+        for threshold in (strongest - 1, strongest):
+            configure(dataclasses.replace(exact, threshold=threshold))
+            west_result, _ = pair_frame(west, east, rows, number,
+                                        note=f"scale {scale} threshold {threshold}")
+            expect(valid_peaks(west_result) == int(threshold < strongest),
+                   "threshold at the strength")
+            number += 1
+    return [west, east]
+
+
+def case_pair_crowd():
+    """Crowded frames that fill the pair table of both instances, so that pairs replace weaker ones."""
+    width, height = 64, 48
+    west, east = pair_cases("pair_crowd")
+    west_cfg = base_config(width, height, nms_radius=2, spacing_min=6, spacing_max=70,
+                           weight_disp=8, weight_len=8, weight_angle=2, miss_cost=6000)
+    east_cfg = dataclasses.replace(west_cfg, first_of_plane=False, upstream_timeout=20000,
+                                   frame_base=0x40000FC0, region_base=0x48000000)
+    west.configure(west_cfg, full=True)
+    east.configure(east_cfg, full=True)
+    generator = random.Random(3)
+    for n in range(3):
+        frame = scene(width, height, seed=1500 + n)
+        markers(frame, [(10.4 + n, 8.3), (31.2 + n, 12.6)], contrast=2800.0)
+        markers(frame, [(40.3 - n, 34.2), (58.6 - n, 40.1)], contrast=2400.0)
+        if n:
+            crowd = [(5.0 + 9.0 * column + generator.uniform(-1, 1),
+                      20.0 + 11.0 * row + generator.uniform(-1, 1))
+                     for row in range(3) for column in range(6)]
+            for point in crowd:
+                frame.add_marker(*point, generator.uniform(900.0, 2600.0), 1.2)
+        west_result, east_result = pair_frame(west, east, frame.frame(), n,
+                                              note="crowded frame" if n else "two stents")
+        if n:
+            expect(len(west_result.pairs) == 32 and len(east_result.pairs) == 32,
+                   "both pair tables full")
+    return [west, east]
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=CASES, help="folder of the cases")
@@ -842,6 +1040,10 @@ def main(argv=None):
         "misses": case_misses,
         "registers": case_registers,
         "pair": case_pair,
+        "pair_upstream": case_pair_upstream,
+        "pair_tracking": case_pair_tracking,
+        "pair_sizes": case_pair_sizes,
+        "pair_crowd": case_pair_crowd,
     }
     for name in arguments.cases or builders:
         built = builders[name]()
