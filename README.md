@@ -41,6 +41,12 @@ and 20 of 20 in a partial run of the function checks; the whole pair run
 has not been repeated with them. The other items of the pair's first whole
 run are mended (`runs/third_signoff.rst`).
 
+`make signoff` from a clean checkout of commit a85388a (run r14) rebuilt
+both levels, passed every own check and gave `SIGNOFF PASS` for
+`hydra_sme` with all 29 checks, its recorded figures among them; the pair's
+run failed there on the mutant check of its earlier bench and on the record
+of figures that the commit then lacked.
+
 RTL freeze is declared at commit 1f12639, with a die of 289.818 x
 181.980 um and a core of 287.658 x 179.820 um (implementation plan,
 Size). The figures below come from run r13 of `runs/runs.csv`, made from
@@ -99,8 +105,8 @@ the pair's `make pair-final`, `make pin-match` and `make liberty-accuracy`
 
 which rebuilds both levels from a clean checkout to GDS, runs the sign-off
 command on each and the project's own checks, and fails unless every level
-gives `SIGNOFF PASS` and every check passes. A whole run takes about an
-hour on 15 cores. Each stage saves its database under `build/` and is
+gives `SIGNOFF PASS` and every check passes. A whole run took 75 minutes
+on 15 cores (run r14). Each stage saves its database under `build/` and is
 redone only when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff`, OpenROAD,
