@@ -14,3 +14,4 @@ r12-port-buffers-at-pins,6265eb9 without the stream-pin change,final views,8,,,,
 r13-stream-pins,8bfe8cb,signoff,8,86035,28126.5,54.4,37.4,0.0,5.0,2,0,SIGNOFF PASS hydra_sme; Liberty views within 8.1 ps of flat timing; pair routed clean
 r13-pair,8bfe8cb,signoff (hydra_pair),8,1144,105565.8,90.1,-314.1,,-297.0,,0,pair: 26 checks pass (DRC LVS IR routing levels); mutants 20 of 30 fail; port budgets from the clock port (DR-13) open; IR 0.29%
 r14-make-signoff,a85388a,signoff (make signoff from a clean checkout),8,86035,28126.5,54.4,37.4,0.0,5.0,2,0,all 7 steps but the pair's sign-off pass in 75 min; SIGNOFF PASS hydra_sme with 29 checks and the recorded figures; pair fails on mutants (old bench) and on the record it then lacked
+r15-pair,e92199f,signoff (hydra_pair),8,1144,105565.8,90.1,-314.1,,-297.0,,0,SIGNOFF OPEN hydra_pair: 28 checks pass with the five-run pair bench (mutants 30 of 30 and 20 of 20); only the port budgets (DR-13 tool row) are open

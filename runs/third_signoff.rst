@@ -103,7 +103,9 @@ were then added to the pair's bench (upstream words, tracking, frame sizes
 and thresholds, a crowded pair table) with read-back of every setting and a
 lite reset behind an unanswered write; a partial run of the function
 checks then caught 30 of 30 and 20 of 20, covered 99.0% of lines and 97.9%
-of branches, and the gate-level runs passed from every start. The port
+of branches, and the gate-level runs passed from every start. The whole
+run of the pair repeated with them (r15) ends in SIGNOFF OPEN: 28 checks
+pass, mutants and record among them. The port
 budgets stay open as above: -314 ps output setup and -297 ps input hold at
 SS, counted from the clock port.
 

@@ -33,12 +33,10 @@ instances within 10 ps on every boundary path. It is **not signed off**:
 sign-off counts its port budgets from the clock port, because the pair has
 no registers of its own, so the block's clock insertion falls into every
 budget (design review DR-13). This is listed as a fault of the command in
-`signoff/pending`, with flat timing standing in. Its whole run on r13
-passes 26 checks, DRC, LVS, IR drop and routing among them, and failed the
-mutant check with 20 of 30 caught, since the pair's bench played one case
-through both instances. The bench now has five runs, which catch 30 of 30
-and 20 of 20 in a partial run of the function checks; the whole pair run
-has not been repeated with them. The other items of the pair's first whole
+`signoff/pending`, with flat timing standing in. Its whole run on the
+same layout with the pair bench's five runs (r15, commit e92199f) ends in
+`SIGNOFF OPEN`: 28 checks pass, DRC, LVS, IR drop, routing, mutants and
+the record among them, and only this item is open. The other items of the pair's first whole
 run are mended (`runs/third_signoff.rst`).
 
 `make signoff` from a clean checkout of commit a85388a (run r14) rebuilt
@@ -70,8 +68,8 @@ commit 8bfe8cb.
 | east pins mirror west pins | same offset, layer, order | 84 of 84 pairs match in the LEF abstract | `make pin-match`, r13 |
 | coverage of lines and branches | at least 90% | 99.5% and 99.0% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off mutants |
-| pair port budgets | from the block's register clock arrival | -314 ps output setup, -297 ps input hold at SS, counted from the clock port (open) | pair sign-off, r13 |
-| pair mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (20 of 30 before the pair bench's new runs) | pair function checks after r13 |
+| pair port budgets | from the block's register clock arrival | -314 ps output setup, -297 ps input hold at SS, counted from the clock port (open) | pair sign-off, r15 |
+| pair mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (20 of 30 before the pair bench's new runs) | pair sign-off, r15 |
 
 The IR figure rests on an assumed bump map (integration notes, Power), and
 every figure that involves the SRAMs is an estimate, since their timing
