@@ -94,3 +94,19 @@ max = 4
 [[goal]]
 figure = "bench_max_writeback_cycles"
 max = 40000
+
+# outline fixed at RTL freeze: die 289.818 x 181.980 um
+[[goal]]
+figure = "die_width_um"
+min = 289.81
+max = 289.82
+
+[[goal]]
+figure = "die_height_um"
+min = 181.97
+max = 181.99
+
+[[goal]]
+figure = "die_area_um2"
+min = 52740
+max = 52742
