@@ -304,3 +304,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 include tools/pair.mk
+
+# cells, registers and area per unit of the synthesized block
+.PHONY: unit-size
+unit-size: $(SME)/synth/hydra_sme.v
+	$(PYTHON) scripts/unit_size.py $(SME)/synth/hydra_sme.v $(SYNTH_LIBS)
