@@ -32,7 +32,7 @@ endef
 
 FLOOR_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/rc.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/grid.tcl flow/scan_replace.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/rc.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/rc.tcl flow/place.tcl flow/scan_stitch.tcl flow/clock_port.tcl
 PLATFORM_FILES := $(ASAP7)/setRC.tcl $(ASAP7)/openRoad/make_tracks.tcl $(ASAP7)/lef/asap7_tech_1x_201209.lef $(SYNTH_LEFS)
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) DESIGN_TOP=hydra_sme SDC_FILE=$(abspath $(SME_SDC)) SDC_TEST_PINS=free
 
@@ -72,7 +72,8 @@ $(SME)/place/hydra_sme.odb: $(SME)/place/place.key
 	  FLOOR_DB=$(abspath $(SME)/floorplan/hydra_sme.odb) RESULTS_DIR=$(abspath $(SME)/place) REPORTS_DIR=$(abspath $(SME)/place))
 
 # clock trees, post-tree repair at both corners
-CTS_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/rc.tcl flow/reports.tcl flow/cts.tcl tools/layout_hooks.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/rc.tcl flow/reports.tcl flow/cts.tcl flow/scan_order.tcl \
+  flow/clock_port.tcl tools/layout_hooks.tcl
 FAST_LIBS := $(subst _SS_,_FF_,$(SYNTH_LIBS))
 BACKEND_ENV = $(LAYOUT_ENV) LAYOUT_HOOKS=$(abspath tools/layout_hooks.tcl) RESULTS_DIR=$(abspath $(SME)/$(1)) \
   REPORTS_DIR=$(abspath $(SME)/$(1))

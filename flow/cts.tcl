@@ -215,6 +215,7 @@ foreach corner {slow fast} {
   puts [format "mean register clock arrival, %s corner: core_clk %.1f ps, lite_clk %.1f ps" $corner \
     [mean_clock_arrival core_clk $corner] [mean_clock_arrival lite_clk $corner]]
 }
+source $flow_dir/scan_order.tcl
 detailed_placement
 
 # constraints again: the port budgets now count from the built tree

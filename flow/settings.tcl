@@ -93,6 +93,7 @@ set scan_excluded {*_reset_sync.*}
 set scan_chains_core 7
 set scan_chain_lite 7
 set scan_band 2.7
+set scan_zone 45.0
 set scan_swaps {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 
 # placement
