@@ -180,8 +180,13 @@ measure-final: $(FINAL)/hydra_sme.def
 	@grep -E "_um2|_count|_pct" $(FINAL)/utilization.rpt
 	@$(PYTHON) scripts/measure_slvt.py $(FINAL)/hydra_sme.def
 
+# cells that each stage adds, by kind, and the endpoints that the hold cells serve
+.PHONY: layout-cells
+layout-cells: $(FINAL)/hydra_sme.def
+	$(PYTHON) scripts/layout_cells.py $(SME) $(SYNTH_LEFS) | tee $(FINAL)/layout_cells.rpt
+
 check-final:
-	@failed=0; for check in clock-tree scan-shift reset-xcheck-final measure-final; do \
+	@failed=0; for check in clock-tree scan-shift reset-xcheck-final measure-final layout-cells; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
 	done; [ $$failed -eq 0 ]
 
