@@ -133,7 +133,10 @@ $(SME)/final/hydra_sme.def: $(SME)/final/final.key
 	$(call run_layout,flow/final.tcl,$(SME)/final/final.log,$(call BACKEND_ENV,final) ECO_DB=$(abspath $(SME)/eco/hydra_sme.odb))
 
 # the macros have no layout of their own and stay black boxes
-$(SME)/final/hydra_sme.gds: $(SME)/final/hydra_sme.def scripts/merge_gds.py
+$(SME)/final/gds.key: $(SME)/final/hydra_sme.def FORCE
+	$(call stamp,$(SME)/final/final.key scripts/merge_gds.py $(CELL_GDS) $(SYNTH_LEFS),)
+
+$(SME)/final/hydra_sme.gds: $(SME)/final/gds.key
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py -rd def_file=$(SME)/final/hydra_sme.def \
 	  -rd lefs="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(SYNTH_LEFS)" -rd cell_gds="$(CELL_GDS)" \
 	  -rd tech_file=$(ASAP7)/KLayout/asap7.lyt -rd top=hydra_sme -rd allow_empty="fake(ram|regfile).*" \
@@ -141,11 +144,13 @@ $(SME)/final/hydra_sme.gds: $(SME)/final/hydra_sme.def scripts/merge_gds.py
 	@mv $(SME)/final/hydra_sme.part.gds $@
 
 # views from constraints without the slow library's driving cell, which write_timing_model would count into every arc
-$(SME)/final/view.sdc: $(SME_SDC)
-	@mkdir -p $(SME)/final
-	grep -v "^set_driving_cell" $< > $@
+$(SME)/final/views.key: $(SME)/final/hydra_sme.def FORCE
+	$(call stamp,$(SME)/final/final.key $(SME_SDC) flow/views.tcl,$(TOOL_VERSIONS))
 
-$(SME)/final/hydra_sme_%.lib: $(SME)/final/hydra_sme.def $(SME)/final/view.sdc flow/views.tcl
+$(SME)/final/view.sdc: $(SME)/final/views.key
+	grep -v "^set_driving_cell" $(SME_SDC) > $@
+
+$(SME)/final/hydra_sme_%.lib: $(SME)/final/view.sdc
 	$(call run_layout,flow/views.tcl,$(SME)/final/view_$*.log,$(call BACKEND_ENV,final) VIEW_CORNER=$* \
 	  FINAL_DB=$(abspath $(SME)/eco/hydra_sme.odb) VIEW_SDC=$(abspath $(SME)/final/view.sdc))
 
