@@ -27,15 +27,21 @@ proc chain_head {block chain} {
   error "scan_in\[$chain\] reaches no scan input"
 }
 
+# the sink moves back only through buffers that drive the chain's end alone: one shared with the logic, as the
+# flop's own repair buffer can be, keeps its input
 proc chain_tail {block chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set net [$port getNet]
   set sink [list port $port]
+  set movable 1
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver ""
+    set loads [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+      } else {
+        incr loads
       }
     }
     if {$driver eq ""} {
@@ -48,7 +54,11 @@ proc chain_tail {block chain} {
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       break
     }
-    set sink [list pin [$inst findITerm A]]
+    if {$movable && $loads == 1} {
+      set sink [list pin [$inst findITerm A]]
+    } else {
+      set movable 0
+    }
     set net [[$inst findITerm A] getNet]
   }
   error "scan_out\[$chain\] is driven by no scan flop"
