@@ -13,7 +13,7 @@ PAIR_LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) DESIGN_TOP=hydra_pair SDC_FILE=$(abspat
   PAIR_THREADS=$(PAIR_THREADS) BLOCK_LEF=$(abspath $(BLOCK_LEF)) BLOCK_LIB=$(abspath $(call BLOCK_LIB,slow)) \
   RESULTS_DIR=$(abspath $(PAIR)/$(1)) REPORTS_DIR=$(abspath $(PAIR)/$(1))
 
-.PHONY: pair-floorplan pair-place pair-route pair-final pin-match flat-timing liberty-accuracy early-pair-layout
+.PHONY: pair-floorplan pair-place pair-route pair-final pin-match flat-timing liberty-accuracy early-pair-layout flat-pair
 
 # the block's views are taken as they stand, never rebuilt from here; the stamps follow their content
 define need_block_views
@@ -79,9 +79,9 @@ $(PAIR)/final/hydra_pair.gds: $(PAIR)/final/final.key
 	@mv -f $(PAIR)/final/merging.gds $@
 	@grep "ERROR\|WARNING" $(PAIR)/final/merge.log || true
 
-# east pins against their west twins in the block's abstract
+# the pin-order file against the abstract, and east pins against their west twins
 pin-match:
-	$(PYTHON) scripts/pin_match.py $(BLOCK_LEF)
+	$(PYTHON) scripts/pin_match.py $(BLOCK_LEF) $(BLOCK_VIEWS)/hydra_sme.pins
 
 # boundary paths at each corner, flat with the block's netlist and parasitics, then with its Liberty views
 FLAT_ENV = PAIR_NETLIST=$(PAIR)/final/hydra_pair.v PAIR_SPEF=$(PAIR)/final/hydra_pair.spef SDC_FILE=$(PAIR_SDC) \
@@ -104,3 +104,30 @@ early-pair-layout: $(PAIR)/final/hydra_pair.gds
 	signoff run signoff/hydra_pair.toml --early $(PAIR)/final/hydra_pair.def -D block_views=$(BLOCK_VIEWS) \
 	  --out $(PAIR)/early-layout 2>&1 | tee $(PAIR)/early-layout.log
 	tail -1 $(PAIR)/early-layout.log | grep -q "^SIGNOFF PARTIAL"
+
+# every endpoint of the pair, flat, in both modes at each corner, at most PAIR_THREADS sessions at once
+FLAT_PAIR_SESSIONS := $(foreach mode,func shift,$(addprefix $(mode)_,$(PAIR_CORNERS)))
+FLAT_PAIR_DIR ?= $(PAIR)/flat
+FLAT_PAIR_SDC ?= $(PAIR_SDC)
+FLAT_PAIR_INPUTS = $(PAIR)/final/hydra_pair.v $(PAIR)/final/hydra_pair.spef $(FLAT_PAIR_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl \
+  $(BLOCK_NETLIST) $(foreach corner,$(PAIR_CORNERS),$(call BLOCK_SPEF,$(corner)))
+FLAT_PAIR_ENV = PAIR_NETLIST=$(PAIR)/final/hydra_pair.v PAIR_SPEF=$(PAIR)/final/hydra_pair.spef SDC_FILE=$(FLAT_PAIR_SDC) \
+  FLOW_HOME=$(FLOW_HOME) BLOCK_NETLIST=$(BLOCK_NETLIST) FLAT_DIR=$(FLAT_PAIR_DIR)
+
+.PHONY: flat-pair
+flat-pair:
+	@for file in $(FLAT_PAIR_INPUTS); do [ -f $$file ] || { echo "FAIL flat pair timing: $$file is missing"; exit 1; }; done
+	@mkdir -p $(FLAT_PAIR_DIR)
+	@rm -f $(foreach session,$(FLAT_PAIR_SESSIONS),$(addprefix $(FLAT_PAIR_DIR)/$(session).,log tsv rpt status))
+	@sha256sum $(FLAT_PAIR_INPUTS) > $(FLAT_PAIR_DIR)/inputs.sha256
+	@for session in $(FLAT_PAIR_SESSIONS); do \
+	  while [ $$(jobs -rp | wc -l) -ge $(PAIR_THREADS) ]; do wait -n; done; \
+	  mode=$${session%_*}; corner=$${session#*_}; test_pins=held; [ $$mode = shift ] && test_pins=free; \
+	  { $(FLAT_PAIR_ENV) SDC_TEST_PINS=$$test_pins SIGNOFF_MODE=$$mode CORNER=$$corner BLOCK_SPEF=$(call BLOCK_SPEF,$$corner) \
+	      sta -threads 1 -no_init -no_splash -exit scripts/flat_pair_timing.tcl > $(FLAT_PAIR_DIR)/$$session.log 2>&1; \
+	    echo $$? > $(FLAT_PAIR_DIR)/$$session.status; tail -1 $(FLAT_PAIR_DIR)/$$session.log; } & \
+	done; wait
+	@status=0; \
+	sha256sum --quiet -c $(FLAT_PAIR_DIR)/inputs.sha256 || { echo "FAIL flat pair timing: inputs changed during the run"; status=1; }; \
+	$(PYTHON) scripts/flat_pair_summary.py $(FLAT_PAIR_DIR) $(FLAT_PAIR_SESSIONS) | tee $(FLAT_PAIR_DIR)/summary.txt || status=1; \
+	exit $$status
