@@ -5,9 +5,18 @@ from pathlib import Path
 
 WEST_PREFIXES = ("s_pix_", "s_side_")
 EAST_PREFIXES = ("m_pix_", "m_side_")
+EDGES = ("north", "south", "east", "west")
+PIN_FILE_HEADER = ["pin", "edge", "layer", "offset_um"]
+SUPPLY_USES = ("POWER", "GROUND")
+# 1 nm, with a margin for the file's rounding to three decimals
+OFFSET_TOLERANCE = 0.001 + 1e-9
 
 
 class LefError(Exception):
+    pass
+
+
+class PinFileError(Exception):
     pass
 
 
@@ -63,7 +72,7 @@ def skip_block(name, stream):
 
 
 def read_macro_body(name, stream):
-    macro = {"name": name, "size": None, "pins": {}}
+    macro = {"name": name, "size": None, "pins": {}, "uses": {}}
     for number, word in stream:
         if word == "SIZE":
             _, words = statement(stream)
@@ -72,7 +81,7 @@ def read_macro_body(name, stream):
             macro["size"] = (float(words[0]), float(words[2]))
         elif word == "PIN":
             pin = next(stream)[1]
-            macro["pins"][pin] = read_pin(pin, stream)
+            macro["pins"][pin], macro["uses"][pin] = read_pin(pin, stream)
         elif word == "ORIGIN":
             _, words = statement(stream)
             if any(float(value) != 0.0 for value in words):
@@ -102,6 +111,7 @@ def skip_obs(stream):
 
 def read_pin(pin, stream):
     shapes = []
+    use = "SIGNAL"
     for number, word in stream:
         if word == "PORT":
             shapes.extend(read_port(pin, stream))
@@ -109,7 +119,12 @@ def read_pin(pin, stream):
             end = next(stream)[1]
             if end != pin:
                 raise LefError(f"line {number}: END {end} inside pin {pin}")
-            return shapes
+            return shapes, use
+        elif word == "USE":
+            _, words = statement(stream)
+            if len(words) != 1:
+                raise LefError(f"line {number}: USE of pin {pin} not understood")
+            use = words[0]
         else:
             statement(stream)
     raise LefError(f"no END {pin}")
@@ -212,9 +227,96 @@ def check(macro):
     return pairs, faults
 
 
+def read_pin_file(path):
+    lines = Path(path).read_text().splitlines()
+    if not lines:
+        raise PinFileError("the file is empty")
+    if lines[0].split("\t") != PIN_FILE_HEADER:
+        raise PinFileError(f"line 1 is not the header {' '.join(PIN_FILE_HEADER)}")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(PIN_FILE_HEADER) or not all(fields):
+            raise PinFileError(f"line {number} does not hold four tab-separated fields")
+        name, edge, layer, offset = fields
+        if edge not in EDGES:
+            raise PinFileError(f"line {number}: edge {edge} is none of {', '.join(EDGES)}")
+        try:
+            rows.append((number, name, edge, layer, float(offset)))
+        except ValueError:
+            raise PinFileError(f"line {number}: offset {offset} is no number") from None
+    if not rows:
+        raise PinFileError("the file lists no pin")
+    return rows
+
+
+def edge_and_offset(name, box, size, tolerance, faults):
+    layer, lx, ly, ux, uy = box
+    width, height = size
+    touched = [edge for edge, distance in (("west", lx), ("east", width - ux), ("south", ly), ("north", height - uy))
+               if abs(distance) <= tolerance]
+    if not touched:
+        faults.append(f"{name}: touches no edge in the LEF")
+        return None
+    if len(touched) > 1:
+        faults.append(f"{name}: touches the {' and '.join(touched)} edges in the LEF")
+        return None
+    edge = touched[0]
+    offset = (lx + ux) / 2 if edge in ("north", "south") else (ly + uy) / 2
+    return edge, layer, offset
+
+
+def check_pin_file(macro, rows):
+    faults = []
+    tolerance = macro["grid"] / 2
+    supply = {name for name, use in macro["uses"].items() if use in SUPPLY_USES}
+    listed = {}
+    for number, name, edge, layer, offset in rows:
+        if name in supply:
+            listed.setdefault(name, None)
+            continue
+        if name in listed:
+            faults.append(f"pin-order file line {number}: {name} is listed again")
+            continue
+        listed[name] = (edge, layer, offset)
+
+    for name in sorted(supply - set(listed)):
+        faults.append(f"{name}: supply pin of the LEF missing from the pin-order file")
+    signals = sorted(name for name in macro["pins"] if name not in supply)
+    for name in signals:
+        if name not in listed:
+            faults.append(f"{name}: in the LEF, missing from the pin-order file")
+    for name in sorted(set(listed) - set(macro["pins"])):
+        faults.append(f"{name}: in the pin-order file, missing from the LEF")
+
+    matched = 0
+    for name in signals:
+        if name not in listed:
+            continue
+        box = pin_box(name, macro["pins"][name], faults)
+        if box is None:
+            continue
+        placed = edge_and_offset(name, box, macro["size"], tolerance, faults)
+        if placed is None:
+            continue
+        edge, layer, offset = placed
+        file_edge, file_layer, file_offset = listed[name]
+        if (edge, layer) != (file_edge, file_layer):
+            faults.append(f"{name}: {edge} edge on {layer} in the LEF, {file_edge} edge on {file_layer} "
+                          "in the pin-order file")
+        elif abs(offset - file_offset) > OFFSET_TOLERANCE:
+            faults.append(f"{name}: offset {offset:.4f} um in the LEF, {file_offset:.3f} um in the pin-order file")
+        else:
+            matched += 1
+    return matched, faults
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Compare the east stream and sideband pins with their west twins.")
+    parser = argparse.ArgumentParser(
+        description="Compare the block's abstract with its pin-order file, and the east stream and sideband pins "
+                    "with their west twins.")
     parser.add_argument("lef")
+    parser.add_argument("pins", help="pin-order file: pin, edge, layer and offset_um, tab-separated")
     parser.add_argument("--macro", default="hydra_sme")
     args = parser.parse_args()
     try:
@@ -222,13 +324,21 @@ def main():
     except (OSError, LefError, ValueError, StopIteration) as error:
         print(f"FAIL pin match: cannot read {args.lef}: {error or 'the file ends early'}")
         return 1
+    try:
+        rows = read_pin_file(args.pins)
+    except (OSError, UnicodeDecodeError, PinFileError) as error:
+        print(f"FAIL pin match: cannot read {args.pins}: {error}")
+        return 1
     pairs, faults = check(macro)
+    matched, file_faults = check_pin_file(macro, rows)
+    # a pin that both checks cannot read is reported once
+    faults = list(dict.fromkeys(faults + file_faults))
     for fault in faults:
         print(f"FAIL {fault}")
     width, height = macro["size"]
     verdict = "PASS" if not faults else "FAIL"
     print(f"{verdict} pin match: {macro['name']} {width:.3f} x {height:.3f} um, {pairs} pin pairs, "
-          f"{len(faults)} faults")
+          f"{matched} signal pins as in the pin-order file, {len(faults)} faults")
     return 0 if not faults else 1
 
 
