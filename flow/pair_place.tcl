@@ -70,13 +70,18 @@ foreach bterm $ports {
   }
   set iterms [[$bterm getNet] getITerms]
   if {[$bterm getIoType] eq "INPUT"} {
+    set pin_cell $cell
+    if {$name in $reset_ports} {
+      set cell $reset_port_buffer
+      set pin_cell $reset_pin_buffer
+    }
     if {[llength $iterms] > 1} {
       insert_buffer -buffer_cell $cell -net $name -location [inside $bterm $cell] \
         -buffer_name port_buffer_
       incr count
     }
     foreach iterm $iterms {
-      insert_buffer -buffer_cell $cell -load_pins [list [$iterm getName]] -location [beside $iterm $cell] \
+      insert_buffer -buffer_cell $pin_cell -load_pins [list [$iterm getName]] -location [beside $iterm $pin_cell] \
         -buffer_name port_buffer_
       incr count
     }
@@ -90,6 +95,14 @@ foreach bterm $ports {
   }
 }
 puts "port buffers: $count for [llength $ports] ports"
+
+# the reset trees keep their sizes: slew repair would take the port's driver down and cut its trunk into stages
+foreach name $reset_ports {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets $name] -filter "direction == input"]]
+  set trunk [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
+  set_dont_touch [get_cells -of_objects [get_pins -of_objects $trunk]]
+  set_dont_touch $trunk
+}
 
 detailed_placement
 check_placement -verbose

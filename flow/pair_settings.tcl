@@ -17,6 +17,10 @@ set instance_halo 0.54
 set port_buffer BUFx2_ASAP7_75t_L
 set clock_buffer BUFx4f_ASAP7_75t_L
 set clock_ports {core_clk lite_clk}
+# a reset's assertion must reach both instances' AXI4 and stream valids within a period, across 145 um each way
+set reset_port_buffer BUFx12f_ASAP7_75t_L
+set reset_pin_buffer BUFx6f_ASAP7_75t_L
+set reset_ports {core_rst_n lite_rst_n}
 
 # margin grid
 # the KLayout rules of the flow keep long M8 edges 1 um apart (M8.S.8), more than the block's strap spacing
