@@ -12,10 +12,7 @@ and registers are defined in the HYDRA-SME interface specification, and
 the function in the HYDRA-SME specification.
 
 Every figure names the run of the runs table or the make target that
-prints it. The layout is to be rebuilt with its scan chains reordered.
-The chain lengths, the clock figures and the reference registers of the
-hand-off constraints may then change, and the targets named give their new
-values.
+prints it.
 
 Hand-off views
 --------------

@@ -147,16 +147,100 @@ Size
 The first estimate was about 55,600 placed cells with 16 hypotheses, of
 which the tracker takes about 1,100 a lane. The hypothesis count is the
 parameter ``N_HYP`` (8 to 24), set from the first synthesis so that placed
-cells, with the buffers that layout adds, come nearest 50,000.
+cells, with the buffers that layout adds, come nearest 50,000. The first
+synthesis counted 84,813 cells at 16 hypotheses and 70,433 at 8, so
+``N_HYP`` is 8.
 
-The first synthesis counted 84,813 cells at 16 hypotheses and 70,433 at 8.
-Each register brings an inverter, because ASAP7's scan flip-flops have only
-an inverted output and registers keep their polarity, and a tracker lane
-takes about 1,700 cells. ``N_HYP`` is therefore 8, the count nearest the
-plan. The standard cells take 10,682 um2 at synthesis. With 0.073 um2 more
-for each of the 17,032 scan flip-flops, 10% for layout buffers and the
-14,294 um2 of macros, 53% utilization gives a core of 287.658 x 179.820 um
-and a die of 289.818 x 181.980 um.
+The synthesized block has 70,418 cells, 17,032 registers and 24,958.6 um2
+of area, of which 14,034.6 um2 are the nine macros (``make unit-size``).
+Each combinational cell is counted with the unit whose register and macro
+inputs its cone reaches, or the unit with the most of them where it reaches
+several.
+
+===================== ========= ================ ======= ======= =========== ===========
+unit                  registers output inverters other   all     cell area   macro area
+                                                 cells   cells   (um2)       (um2)
+===================== ========= ================ ======= ======= =========== ===========
+reset synchronizers          10                8       3      21         4.1         0.0
+u_stream_port               188              184     122     494        74.8         0.0
+u_csr                     1,134              889     755   2,778       464.9         0.0
+u_backend_ctrl              100               82      89     271        41.6         0.0
+u_line_buffer             1,218              291     737   2,246       462.1     8,255.6
+u_window                    754              751   1,579   3,084       473.2         0.0
+u_hessian                 1,816              918  10,603  13,337     1,872.1         0.0
+u_peak_list               5,485            1,354   8,218  15,057     2,658.6         0.0
+u_pairing                 2,186            1,268   4,934   8,388     1,289.1         0.0
+u_tracker                 2,195            1,803  13,300  17,298     2,452.7         0.0
+u_warp                      916              565   2,912   4,393       646.8       275.2
+u_region                    696              643   1,025   2,364       355.3     5,503.8
+u_axi_port                  334              211      97     642       125.2         0.0
+port logic                    0                0      45      45         3.5         0.0
+total                    17,032            8,967  44,419  70,418    10,924.0    14,034.6
+===================== ========= ================ ======= ======= =========== ===========
+
+"Other cells" include the macros and the 275 clock gates. The output
+inverters follow registers whose true value the logic reads: ASAP7's scan
+flip-flops have only an inverted output, and synthesis keeps each
+register's polarity.
+
+Layout adds cells at each stage (``make layout-cells``, run r16). The final
+layout holds 81,858 standard cells without taps, fill and macros, which is
+the count that sign-off reports.
+
+================================ ======== ============
+kind                             cells    area (um2)
+================================ ======== ============
+logic from synthesis               43,274      5,387.7
+register output inverters           8,583        385.4
+registers and clock gates          17,307      6,281.1
+clock tree                          1,005        260.9
+port buffers                          595         43.4
+setup and slew repair               7,618        634.2
+hold cells                          3,109        260.4
+taps and ties                       6,755        202.3
+================================ ======== ============
+
+Placement adds 3,902 repair buffers and removes 510 logic cells, the clock
+tree stage adds the trees, the port buffers, 4,858 repair buffers (1,142
+removed) and 1,834 hold cells, and global routing 1,274 more hold cells.
+The repair on extracted wires adds none. Of the hold cells 2,263 serve
+register data inputs, 405 scan inputs, 388 logic inputs and 51 macro
+inputs.
+
+Most hold cells once served scan inputs. A scan input is driven by the
+flip-flop before it in the chain, so its hold slack is set by the skew
+between the two, not by logic. The chains were first stitched by location
+after placement, so a link crossed from one clock leaf to another in 9,507
+of 17,014 links, and layout added 7,248 hold cells, 4,992 of them on scan
+inputs (run r13). The chains are now ordered again once the tree is built:
+each core_clk chain takes a vertical strip of clock leaves, runs
+through one leaf after another, and within each 45 um zone of the strip
+from late leaves to early ones. A chain then changes leaf 83 to 142 times
+and goes to a later leaf only where it enters the next zone, by 13.7 ps at
+most at FF.
+
+========================= ============= =============
+figure                    r13           r16
+========================= ============= =============
+hold cells                7,248         3,109
+hold cells on scan inputs 4,992         405
+hold cell area            585.2 um2     260.4 um2
+placed cells (sign-off)   86,035        81,858
+utilization, final        54.4%         53.6%
+========================= ============= =============
+
+The function needs 70,418 cells at synthesis with eight hypotheses, of
+which 8,967 are register output inverters and 17,032 are registers, and
+layout adds clock trees, repair and hold cells. The planned size is
+therefore about 82,000 placed cells, the figure that the README's row
+reads against, beside the requirements' estimate of 50,000. No logic was
+added or removed to change the count.
+
+The outline was sized from the first synthesis. The standard cells took
+10,682 um2 then. With 0.073 um2 more for each of the 17,032 scan
+flip-flops, 10% for layout buffers and the 14,294 um2 of macros, 53%
+utilization gives a core of 287.658 x 179.820 um and a die of
+289.818 x 181.980 um.
 
 RTL freeze is declared at commit 1f12639, with this outline: a die of
 289.818 x 181.980 um and a core of 287.658 x 179.820 um. After freeze an

@@ -16,4 +16,6 @@ command wrote them with ``--record``, against which later runs are checked. The 
 - ``second_signoff.rst``: the second whole run and the partial run after it.
 - ``third_signoff.rst``: the reset crossing, the grid, the resets in scan shift, the pair's first
   whole run and the Liberty views (r09 to r13).
+- ``fourth_signoff.rst``: the scan chains ordered by clock leaf, the hold cells, and flat timing of the
+  pair (r16, r17).
 - ``signoff_excerpts.rst``: lines of the sign-off reports behind the README.

@@ -15,3 +15,5 @@ r13-stream-pins,8bfe8cb,signoff,8,86035,28126.5,54.4,37.4,0.0,5.0,2,0,SIGNOFF PA
 r13-pair,8bfe8cb,signoff (hydra_pair),8,1144,105565.8,90.1,-314.1,,-297.0,,0,pair: 26 checks pass (DRC LVS IR routing levels); mutants 20 of 30 fail; port budgets from the clock port (DR-13) open; IR 0.29%
 r14-make-signoff,a85388a,signoff (make signoff from a clean checkout),8,86035,28126.5,54.4,37.4,0.0,5.0,2,0,all 7 steps but the pair's sign-off pass in 75 min; SIGNOFF PASS hydra_sme with 29 checks and the recorded figures; pair fails on mutants (old bench) and on the record it then lacked
 r15-pair,e92199f,signoff (hydra_pair),8,1144,105565.8,90.1,-314.1,,-297.0,,0,SIGNOFF OPEN hydra_pair: 28 checks pass with the five-run pair bench (mutants 30 of 30 and 20 of 20); only the port budgets (DR-13 tool row) are open
+r16-scan-order,5e7948f,signoff,8,81858,27749.1,53.6,20.6,0.0,7.5,1,0,SIGNOFF PASS hydra_sme with --record; chains ordered by clock leaf after the tree: hold cells 7248 -> 3109 (scan inputs 4992 -> 405); first attempt failed equivalence (chain ends moved through shared buffers) and was mended
+r17-pair-reset,9c82961,flat timing (hydra_pair),8,,,,-69.9,,7.6,,0,make flat-pair: reset assertion to the AXI4 and stream valids -69.9 ps at SS (was -121.6 with the r16 pair); every other group passes in func and shift at SS TT FF; shift at FF fails the coverage comparison

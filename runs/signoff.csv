@@ -15,16 +15,16 @@ hydra_pair,wire_length_um,11737.5
 hydra_sme,bench_passthrough_cycles,3
 hydra_sme,bench_pixel_rate_mpix_s,266.67
 hydra_sme,bench_writeback_cycles,18858
-hydra_sme,cell_area_um2,13646.4
+hydra_sme,cell_area_um2,13269
 hydra_sme,core_area_um2,51726.7
 hydra_sme,die_area_um2,52741.1
 hydra_sme,excepted_endpoints,219
 hydra_sme,exceptions,9
-hydra_sme,hold_slack_ns,0.005022
+hydra_sme,hold_slack_ns,0.007483
 hydra_sme,max_delays_ns,12.8125
 hydra_sme,period_ns,0.9375
-hydra_sme,power_mw,61.7864
-hydra_sme,setup_slack_ns,0.03738
+hydra_sme,power_mw,61.6963
+hydra_sme,setup_slack_ns,0.020639
 hydra_sme,synth_cells,70409
 hydra_sme,timed_endpoints,71608
-hydra_sme,wire_length_um,519450
+hydra_sme,wire_length_um,536034

@@ -11,7 +11,7 @@ times: two abutted instances for each plane of a biplane C-arm.
 
 ![hydra_sme after routing](doc/images/hydra_sme_final.png)
 
-*hydra_sme after routing (run r13, `make picture-final`): six line-buffer
+*hydra_sme after routing (run r13, `make picture-final`; not redrawn for r16): six line-buffer
 SRAMs and the two region SRAMs along the north edge, the read FIFO on the
 south edge beside the AXI4 pins, stream pins mirrored on the west and east
 edges, AXI4-Lite, clocks and scan on the north edge.*
@@ -19,56 +19,53 @@ edges, AXI4-Lite, clocks and scan on the north edge.*
 ## Status
 
 `hydra_sme` is **signed off**: the whole run of `signoff run
-signoff/hydra_sme.toml` on run r13 ends in `SIGNOFF PASS` (28 checks
-passed, none open), and the project's own checks of the final layout pass
-(clock trees, scan shift through all eight chains, four-state reset,
-utilization and SLVT share). Its hand-off views are built by `make final`:
-GDS, LEF abstract, Liberty for SS, TT and FF, netlist, SPEF, SDC and the
-pin-order file.
+signoff/hydra_sme.toml --record` on run r16 (commit 5e7948f) ends in
+`SIGNOFF PASS` (28 checks passed, none open), with the outline goals of
+the locked limits, and the project's own checks of the final layout pass
+(`make check-final`: clock trees, scan shift through all eight chains,
+four-state reset, utilization and SLVT share). The scan chains are ordered
+by clock leaf once the tree is built, which took the hold cells from 7,248
+to 3,109 (`runs/fourth_signoff.rst`). `make handoff` builds the hand-off
+views listed in the integration notes.
 
-`hydra_pair` (596.916 x 199.260 um, two abutted instances with their port
-buffers) is routed against the block's own LEF abstract, its pin-match
-check passes and the block's Liberty views agree with flat timing of both
-instances within 10 ps on every boundary path. It is **not signed off**:
-sign-off counts its port budgets from the clock port, because the pair has
-no registers of its own, so the block's clock insertion falls into every
-budget (design review DR-13). This is listed as a fault of the command in
-`signoff/pending`, with flat timing standing in. Its whole run on the
-same layout with the pair bench's five runs (r15, commit e92199f) ends in
-`SIGNOFF OPEN`: 28 checks pass, DRC, LVS, IR drop, routing, mutants and
-the record among them, and only this item is open. The other items of the pair's first whole
-run are mended (`runs/third_signoff.rst`).
+`hydra_pair` (596.916 x 199.260 um) is **not signed off**. Its last whole
+sign-off run (r15, commit e92199f) ended in `SIGNOFF OPEN` with 28 checks
+passed and only the slack check open, listed in `signoff/pending` as a
+fault of the command (the port budgets count from the clock port, design
+review DR-13). Flat timing of both instances (`make flat-pair`, run r17)
+stands in for it and shows a miss of the design inside the same check:
+the assertion of core_rst_n reaches the AXI4 and stream valid outputs
+69.9 ps late at SS, because the block's constraints leave the level above
+no share of that bound for the pair's reset trunks. It is listed as
+`flat_pair` in `signoff/pending`. Every other group of the flat run
+passes in both modes at SS, TT and FF, hold inside each instance at +7.6 ps
+at FF among them.
 
-`make signoff` from a clean checkout of commit a85388a (run r14) rebuilt
-both levels, passed every own check and gave `SIGNOFF PASS` for
-`hydra_sme` with all 29 checks, its recorded figures among them; the pair's
-run failed there on the mutant check of its earlier bench and on the record
-of figures that the commit then lacked.
-
-RTL freeze is declared at commit 1f12639, with a die of 289.818 x
-181.980 um and a core of 287.658 x 179.820 um (implementation plan,
-Size). The figures below come from run r13 of `runs/runs.csv`, made from
-commit 8bfe8cb.
+`make signoff` from a clean checkout has not been run on these commits;
+its last run (r14, commit a85388a) predates the new chain order. RTL
+freeze is declared at commit 1f12639, with a die of 289.818 x 181.980 um
+and a core of 287.658 x 179.820 um (implementation plan, Size). The
+figures below come from runs r16 and r17 of `runs/runs.csv` unless named.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | pixel rate | at least 266.6 Mpixel/s | 266.67 Mpixel/s | sign-off bench, workload run |
 | stream pass-through | at most 4 cycles | 3 cycles | sign-off bench |
 | region write-back after last pixel | at most 40,000 cycles | 18,858 cycles | sign-off bench |
-| setup at SS, 937.5 ps, 28 ps uncertainty, 5% OCV | slack at least 0 | +37.4 ps | sign-off, r13 |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +9.5 ps at SS, +5.0 ps at FF, both modes | sign-off, r13 |
-| SLVT share | at most 35% of cells | 22.3% placed, 20.7% final | `make measure`, `make check-final`, r13 |
-| starting utilization | 53% | 52.1% placed, 54.4% final | `make measure`, `make check-final`, r13 |
-| placed cells | about 50,000 | 86,035 final (N_HYP = 8) | sign-off, r13 |
-| insertion delay, both clocks | at most 350 ps | 275.5 ps core_clk, 281.0 ps lite_clk at SS | `make clock-tree`, r13 |
-| clock skew | within 80 ps | 27.4 ps across both clocks at SS | `make clock-tree`, r13 |
-| static IR drop in the block | at most 2% per rail | VSS 1.40%, VDD 0.93% | sign-off, r13 |
-| DRC and LVS | no marker beyond a stock block's | 0 markers, LVS clean | sign-off, r13 |
-| Liberty boundary timing against extracted | within 10 ps | 0 of 1,512 boundary paths beyond, worst 8.1 ps | `make liberty-accuracy`, r13 |
-| east pins mirror west pins | same offset, layer, order | 84 of 84 pairs match in the LEF abstract | `make pin-match`, r13 |
+| setup at SS, 937.5 ps, 28 ps uncertainty, 5% OCV | slack at least 0 | +20.6 ps | sign-off, r16 |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +7.5 ps, worst of both corners and modes | sign-off, r16 |
+| SLVT share | at most 35% of cells | 20.5% final | `make check-final`, r16 |
+| starting utilization | 53% | 53.6% final | `make check-final`, r16 |
+| placed cells | about 50,000 (plan corrected to about 82,000, implementation plan, Size) | 81,858 final (N_HYP = 8) | sign-off, r16 |
+| insertion delay, both clocks | at most 350 ps | 274.6 ps core_clk, 280.9 ps lite_clk at SS | `make clock-tree`, r16 |
+| clock skew | within 80 ps | 29.7 ps across both clocks at SS | `make clock-tree`, r16 |
+| static IR drop in the block | at most 2% per rail | VSS 1.40%, VDD 0.93% | sign-off, r13 (r16 passes the same check) |
+| DRC and LVS | no marker beyond a stock block's | 0 markers, LVS clean | sign-off, r16 |
+| Liberty boundary timing against extracted | within 10 ps | 0 of 1,512 boundary paths beyond, worst 8.1 ps | `make liberty-accuracy`, r13 (not rerun on r16) |
+| east pins mirror west pins, pin-order file | same offset, layer, order | 84 of 84 pairs, 649 pins as in the pin-order file | `make pin-match`, r16 |
 | coverage of lines and branches | at least 90% | 99.5% and 99.0% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off mutants |
-| pair port budgets | from the block's register clock arrival | -314 ps output setup, -297 ps input hold at SS, counted from the clock port (open) | pair sign-off, r15 |
+| pair port budgets | from the block's register clock arrival | sign-off: -314 ps output setup, -297 ps input hold at SS from the clock port (tool fault, r15); flat: all pass but core_rst_n to the valid outputs, -69.9 ps at SS | pair sign-off r15, `make flat-pair` r17 |
 | pair mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (20 of 30 before the pair bench's new runs) | pair sign-off, r15 |
 
 The IR figure rests on an assumed bump map (integration notes, Power), and
