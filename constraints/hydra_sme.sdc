@@ -129,14 +129,18 @@ set_output_delay {*}$lite_outside -min 0 [get_ports {scan_out[7]}]
 # time the asynchronous clear to output paths that hold valid and ready low while a reset is asserted
 set sta_preset_clear_arcs_enabled 1
 
+# the level above keeps 70 ps of each reset bound for its reset trunk and its output buffers; a larger share
+# leaves the block's own path from the reset pin to the south edge unmet
+set reset_outside 70.0
+
 # core_rst_n is asynchronous: bound its paths through the synchronizer clear to the outputs to one core_clk period
-set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency [expr {$core_period - $reset_outside}] -from [get_ports core_rst_n]
 # core_rst_n also holds the AXI4-Lite ready outputs low: bound those paths to one period of their own clock, lite_clk
-set_max_delay -ignore_clock_latency $lite_period -from [get_ports core_rst_n] -to $lite_outputs
+set_max_delay -ignore_clock_latency [expr {$lite_period - $reset_outside}] -from [get_ports core_rst_n] -to $lite_outputs
 # core_rst_n is asynchronous and has no hold relation to any clock
 set_false_path -hold -from [get_ports core_rst_n]
 
 # lite_rst_n is asynchronous: bound its paths through the synchronizer clear to the outputs to one lite_clk period
-set_max_delay -ignore_clock_latency $lite_period -from [get_ports lite_rst_n]
+set_max_delay -ignore_clock_latency [expr {$lite_period - $reset_outside}] -from [get_ports lite_rst_n]
 # lite_rst_n is asynchronous and has no hold relation to any clock
 set_false_path -hold -from [get_ports lite_rst_n]

@@ -89,7 +89,8 @@ foreach bterm $ports {
     if {[llength $iterms] != 1} {
       error "output $name has [llength $iterms] drivers"
     }
-    insert_buffer -buffer_cell $cell -net [[$bterm getNet] getName] -location [beside [lindex $iterms 0] $cell] \
+    insert_buffer -buffer_cell $output_buffer -net [[$bterm getNet] getName] \
+      -location [beside [lindex $iterms 0] $output_buffer] \
       -buffer_name port_buffer_
     incr count
   }

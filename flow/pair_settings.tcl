@@ -17,9 +17,11 @@ set instance_halo 0.54
 set port_buffer BUFx2_ASAP7_75t_L
 set clock_buffer BUFx4f_ASAP7_75t_L
 set clock_ports {core_clk lite_clk}
-# a reset's assertion must reach both instances' AXI4 and stream valids within a period, across 145 um each way
-set reset_port_buffer BUFx12f_ASAP7_75t_L
-set reset_pin_buffer BUFx6f_ASAP7_75t_L
+# a reset's assertion must reach both instances' AXI4 and stream valids within a period, across 145 um each way,
+# and the block leaves the pair 70 ps of that bound for its reset trunk and its output buffers
+set reset_port_buffer BUFx12f_ASAP7_75t_SL
+set reset_pin_buffer BUFx6f_ASAP7_75t_SL
+set output_buffer BUFx4f_ASAP7_75t_SL
 set reset_ports {core_rst_n lite_rst_n}
 
 # margin grid

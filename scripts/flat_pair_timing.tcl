@@ -361,10 +361,11 @@ proc agree {what whole groups} {
     if {$total eq "none" && $parts eq "none"} {
       continue
     }
-    if {$total eq "none" || $parts eq "none" || abs($total - $parts) > 1e-15} {
+    # the timer's slack for one path can differ in the last femtoseconds between two searches
+    if {$total eq "none" || $parts eq "none" || abs($total - $parts) > 0.005e-12} {
       foreach name {total parts} {
         if {[set $name] ne "none"} {
-          set $name [ps [set $name]]
+          set $name [format %.4f [expr {[set $name] * 1e12}]]
         }
       }
       lappend failures "$what: worst $check $total ps, but $parts ps over its groups"
