@@ -151,8 +151,9 @@ cells, with the buffers that layout adds, come nearest 50,000. The first
 synthesis counted 84,813 cells at 16 hypotheses and 70,433 at 8, so
 ``N_HYP`` is 8.
 
-The synthesized block has 70,418 cells, 17,032 registers and 24,958.6 um2
-of area, of which 14,034.6 um2 are the nine macros (``make unit-size``).
+The synthesized block has 69,943 cells, 17,032 registers and 24,910.8 um2
+of area, of which 14,034.6 um2 are the nine macros (``make unit-size``, run
+r21).
 Each combinational cell is counted with the unit whose register and macro
 inputs its cone reaches, or the unit with the most of them where it reaches
 several.
@@ -161,21 +162,21 @@ several.
 unit                  registers output inverters other   all     cell area   macro area
                                                  cells   cells   (um2)       (um2)
 ===================== ========= ================ ======= ======= =========== ===========
-reset synchronizers          10                8       3      21         4.1         0.0
-u_stream_port               188              184     122     494        74.8         0.0
-u_csr                     1,134              889     755   2,778       464.9         0.0
-u_backend_ctrl              100               82      89     271        41.6         0.0
-u_line_buffer             1,218              291     737   2,246       462.1     8,255.6
-u_window                    754              751   1,579   3,084       473.2         0.0
-u_hessian                 1,816              918  10,603  13,337     1,872.1         0.0
-u_peak_list               5,485            1,354   8,218  15,057     2,658.6         0.0
-u_pairing                 2,186            1,268   4,934   8,388     1,289.1         0.0
-u_tracker                 2,195            1,803  13,300  17,298     2,452.7         0.0
-u_warp                      916              565   2,912   4,393       646.8       275.2
-u_region                    696              643   1,025   2,364       355.3     5,503.8
-u_axi_port                  334              211      97     642       125.2         0.0
-port logic                    0                0      45      45         3.5         0.0
-total                    17,032            8,967  44,419  70,418    10,924.0    14,034.6
+reset synchronizers          10                8       5      23         4.3         0.0
+u_stream_port               188              184     123     495        74.4         0.0
+u_csr                     1,134              898     757   2,789       465.2         0.0
+u_backend_ctrl              100               83      90     273        41.8         0.0
+u_line_buffer             1,218              289     770   2,277       463.6     8,255.6
+u_window                    754              749   1,582   3,085       474.3         0.0
+u_hessian                 1,816              927  10,560  13,303     1,863.1         0.0
+u_peak_list               5,485            1,119   8,200  14,804     2,643.8         0.0
+u_pairing                 2,186            1,253   4,937   8,376     1,285.2         0.0
+u_tracker                 2,195            1,794  13,101  17,090     2,432.4         0.0
+u_warp                      916              569   2,894   4,379       645.7       275.2
+u_region                    696              645   1,017   2,358       355.0     5,503.8
+u_axi_port                  334              213      96     643       123.8         0.0
+port logic                    0                0      48      48         3.8         0.0
+total                    17,032            8,731  44,180  69,943    10,876.2    14,034.6
 ===================== ========= ================ ======= ======= =========== ===========
 
 "Other cells" include the macros and the 275 clock gates. The output
@@ -183,29 +184,28 @@ inverters follow registers whose true value the logic reads: ASAP7's scan
 flip-flops have only an inverted output, and synthesis keeps each
 register's polarity.
 
-Layout adds cells at each stage (``make layout-cells``, run r16). The final
-layout holds 81,858 standard cells without taps, fill and macros, which is
-the count that sign-off reports.
+Layout adds cells at each stage (``make layout-cells``, run r21). The final
+layout holds 79,743 standard cells without taps, fill and macros.
 
 ================================ ======== ============
 kind                             cells    area (um2)
 ================================ ======== ============
-logic from synthesis               43,274      5,387.7
-register output inverters           8,583        385.4
+logic from synthesis               42,362      5,297.3
+register output inverters           8,145        365.2
 registers and clock gates          17,307      6,281.1
-clock tree                          1,005        260.9
-port buffers                          595         43.4
-setup and slew repair               7,618        634.2
-hold cells                          3,109        260.4
+clock tree                          1,038        268.9
+port buffers                          590         43.0
+setup and slew repair               6,919        603.3
+hold cells                          3,015        254.4
 taps and ties                       6,755        202.3
 ================================ ======== ============
 
-Placement adds 3,902 repair buffers and removes 510 logic cells, the clock
-tree stage adds the trees, the port buffers, 4,858 repair buffers (1,142
-removed) and 1,834 hold cells, and global routing 1,274 more hold cells.
-The repair on extracted wires adds none. Of the hold cells 2,263 serve
-register data inputs, 405 scan inputs, 388 logic inputs and 51 macro
-inputs.
+Placement adds 6,062 repair buffers and removes 1,554 logic cells, the
+clock tree stage adds the trees, the port buffers, 3,066 repair buffers
+(1,753 removed) and 1,905 hold cells, and global routing 1,105 more hold
+cells. The repair on extracted wires adds none. Of the hold cells 2,073
+serve register data inputs, 368 scan inputs, 389 logic inputs, 184 macro
+inputs and one scan_en.
 
 Most hold cells once served scan inputs. A scan input is driven by the
 flip-flop before it in the chain, so its hold slack is set by the skew
@@ -219,20 +219,20 @@ from late leaves to early ones. A chain then changes leaf 83 to 142 times
 and goes to a later leaf only where it enters the next zone, by 13.7 ps at
 most at FF.
 
-========================= ============= =============
-figure                    r13           r16
-========================= ============= =============
-hold cells                7,248         3,109
-hold cells on scan inputs 4,992         405
-hold cell area            585.2 um2     260.4 um2
-placed cells (sign-off)   86,035        81,858
-utilization, final        54.4%         53.6%
-========================= ============= =============
+========================= ============= ============= =============
+figure                    r13           r16           r21
+========================= ============= ============= =============
+hold cells                7,248         3,109         3,015
+hold cells on scan inputs 4,992         405           368
+hold cell area            585.2 um2     260.4 um2     254.4 um2
+placed cells              86,035        81,858        79,743
+utilization, final        54.4%         53.6%         53.4%
+========================= ============= ============= =============
 
-The function needs 70,418 cells at synthesis with eight hypotheses, of
-which 8,967 are register output inverters and 17,032 are registers, and
+The function needs 69,943 cells at synthesis with eight hypotheses, of
+which 8,731 are register output inverters and 17,032 are registers, and
 layout adds clock trees, repair and hold cells. The planned size is
-therefore about 82,000 placed cells, the figure that the README's row
+therefore about 80,000 placed cells, the figure that the README's row
 reads against, beside the requirements' estimate of 50,000. No logic was
 added or removed to change the count.
 

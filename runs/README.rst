@@ -18,4 +18,6 @@ command wrote them with ``--record``, against which later runs are checked. The 
   whole run and the Liberty views (r09 to r13).
 - ``fourth_signoff.rst``: the scan chains ordered by clock leaf, the hold cells, and flat timing of the
   pair (r16, r17).
+- ``fifth_signoff.rst``: the reset bound shared between the levels, and the sign-off of both levels on
+  it (r18 to r21).
 - ``signoff_excerpts.rst``: lines of the sign-off reports behind the README.

@@ -17,3 +17,8 @@ r14-make-signoff,a85388a,signoff (make signoff from a clean checkout),8,86035,28
 r15-pair,e92199f,signoff (hydra_pair),8,1144,105565.8,90.1,-314.1,,-297.0,,0,SIGNOFF OPEN hydra_pair: 28 checks pass with the five-run pair bench (mutants 30 of 30 and 20 of 20); only the port budgets (DR-13 tool row) are open
 r16-scan-order,5e7948f,signoff,8,81858,27749.1,53.6,20.6,0.0,7.5,1,0,SIGNOFF PASS hydra_sme with --record; chains ordered by clock leaf after the tree: hold cells 7248 -> 3109 (scan inputs 4992 -> 405); first attempt failed equivalence (chain ends moved through shared buffers) and was mended
 r17-pair-reset,9c82961,flat timing (hydra_pair),8,,,,-69.9,,7.6,,0,make flat-pair: reset assertion to the AXI4 and stream valids -69.9 ps at SS (was -121.6 with the r16 pair); every other group passes in func and shift at SS TT FF; shift at FF fails the coverage comparison
+r18-reset-share-130,051423c,global route,8,,,,-90.4,-5186.3,7.8,,,block keeps 130 ps of each reset bound for the level above: reset paths need 198 ps and take 286 ps; repair stops on them and leaves the tracker at -54 ps; stopped before detailed routing (share later set to 70 in the committed constraints)
+r19-reset-share-70,051423c,final,8,79743,27609.5,53.4,19.3,0.0,7.4,11,0,block keeps 70 ps of each reset bound: the reset path from the pin falls from 279 ps to 223 ps; flat timing of the pair at SS func +5.3 ps
+r20-reset-share-95,051423c,global route,8,,,,-26.7,,6.2,,,block keeps 95 ps: five reset paths miss at global route; stopped before detailed routing (share set back to 70)
+r21-signoff,051423c,signoff,8,79743,27609.5,53.4,18.6,0.0,7.9,11,0,r19 rebuilt from the committed constraints (same netlist and parasitics); SIGNOFF PASS hydra_sme with --record; check-final pass; liberty-accuracy 0 of 1512 beyond (worst 5.1 ps); pin-match pass; flat-pair pass in all six sessions (setup +5.3 ps SS; hold in an instance +8.0 ps FF)
+r21-pair,051423c,signoff (hydra_pair),8,,,90.1,-314.9,,-325.0,,0,SIGNOFF OPEN hydra_pair with --record: 27 checks pass; only the port budgets (tool row) are open; SLVT reset and output buffers; IR 0.31%

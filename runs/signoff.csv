@@ -1,30 +1,30 @@
 name,figure,value
-hydra_pair,cell_area_um2,83.66
+hydra_pair,cell_area_um2,110.808
 hydra_pair,core_area_um2,117226
 hydra_pair,die_area_um2,118941
 hydra_pair,excepted_endpoints,160
 hydra_pair,exceptions,12
-hydra_pair,hold_slack_ns,-0.296903
+hydra_pair,hold_slack_ns,-0.325017
 hydra_pair,max_delays_ns,12.8125
 hydra_pair,period_ns,0.9375
-hydra_pair,power_mw,123.66
-hydra_pair,setup_slack_ns,-0.314054
+hydra_pair,power_mw,123.631
+hydra_pair,setup_slack_ns,-0.314872
 hydra_pair,synth_cells,0
 hydra_pair,timed_endpoints,2216
-hydra_pair,wire_length_um,11737.5
+hydra_pair,wire_length_um,11810.9
 hydra_sme,bench_passthrough_cycles,3
 hydra_sme,bench_pixel_rate_mpix_s,266.67
 hydra_sme,bench_writeback_cycles,18858
-hydra_sme,cell_area_um2,13269
+hydra_sme,cell_area_um2,13129.4
 hydra_sme,core_area_um2,51726.7
 hydra_sme,die_area_um2,52741.1
-hydra_sme,excepted_endpoints,219
+hydra_sme,excepted_endpoints,217
 hydra_sme,exceptions,9
-hydra_sme,hold_slack_ns,0.007483
-hydra_sme,max_delays_ns,12.8125
+hydra_sme,hold_slack_ns,0.007854
+hydra_sme,max_delays_ns,12.6025
 hydra_sme,period_ns,0.9375
-hydra_sme,power_mw,61.6963
-hydra_sme,setup_slack_ns,0.020639
-hydra_sme,synth_cells,70409
-hydra_sme,timed_endpoints,71608
-hydra_sme,wire_length_um,536034
+hydra_sme,power_mw,61.7632
+hydra_sme,setup_slack_ns,0.018645
+hydra_sme,synth_cells,69934
+hydra_sme,timed_endpoints,71607
+hydra_sme,wire_length_um,558536
