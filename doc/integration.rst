@@ -6,7 +6,8 @@ biplane C-arm. The two instances of a plane are abutted east to west as in
 ``hydra_pair``. The plane's pixel stream enters the west instance, passes
 through it into the east instance and leaves the east instance unchanged,
 and the west instance tells the east one which stent it has taken. The
-block measures 289.818 x 181.980 um and is signed off on run r13. This
+block measures 289.818 x 181.980 um and is signed off on the release run
+r22 (release 1.0). This
 document gives what the chip must provide and what it may rely on. Ports
 and registers are defined in the HYDRA-SME interface specification, and
 the function in the HYDRA-SME specification.
@@ -35,26 +36,27 @@ in the folder is committed.
    * - ``hydra_sme.gds``
      - layout merged with the kit's cells, with empty SRAM cells
      - ``make final``
-     - block sign-off (run r13) and pair sign-off (run r15)
+     - block and pair sign-off, run r22
    * - ``hydra_sme.lef``
      - abstract with outline, pins, M9 supply straps and obstructions
      - ``make final``
-     - ``make pin-match`` and the pair's routing (run r15)
+     - ``make pin-match`` and the pair's routing, run r22
    * - ``hydra_sme_slow.lib``, ``hydra_sme_typical.lib``,
        ``hydra_sme_fast.lib``
      - timing models at SS, TT and FF, functional mode
      - ``make final``
-     - ``make liberty-accuracy``, run r13
+     - ``make liberty-accuracy``, run r22
    * - ``hydra_sme.v``
      - final netlist
      - ``make final``
      - ``make check-final`` (scan shift, reset from an unknown state),
-       run r13
+       run r22
    * - ``hydra_sme.slow.spef``, ``hydra_sme.typical.spef``,
        ``hydra_sme.fast.spef``
      - extracted parasitics
      - ``make final``
-     - flat timing in ``make liberty-accuracy``, run r13
+     - flat timing in ``make liberty-accuracy`` and ``make flat-pair``,
+       run r22
    * - ``hydra_sme_func.sdc``, ``hydra_sme_shift.sdc``
      - standalone constraints, one file for each mode
      - ``make handoff``
@@ -66,7 +68,7 @@ in the folder is committed.
    * - ``hydra_sme.scan_chains``
      - scan chain order
      - ``make final``
-     - ``make check-final`` (scan shift), run r13
+     - ``make check-final`` (scan shift), run r22
    * - ``MANIFEST``
      - size, SHA-256 and origin of every file above
      - ``make handoff``
@@ -142,23 +144,23 @@ three.
      - off the mean
    * - func
      - core_clk
-     - ``u_peak_list.g_entry[8].peak[46]$_DFF_P_/CLK``
+     - ``u_peak_list.g_centroid[4].point[19]$_DFF_P_/CLK``
      - at most 0.1 ps
    * - func
      - lite_clk
-     - ``u_csr.u_lite_slave.s_axil_rdata[16]$_DFF_P_/CLK``
-     - at most 1.1 ps
+     - ``u_csr.u_lite_slave.s_axil_rdata[30]$_DFF_P_/CLK``
+     - at most 0.9 ps
    * - shift
      - core_clk
-     - ``u_peak_list.step_stronger[5]$_DFF_P_/CLK``
-     - at most 0.2 ps
+     - ``u_stream_port.m_side_tdata[1]$_DFF_P_/CLK``
+     - at most 0.1 ps
    * - shift
      - lite_clk
-     - ``u_lite_reset_sync.domain_q[1]$_DFF_P_/CLK``
-     - at most 3.6 ps
+     - ``u_lite_reset_sync.domain_q[0]$_DFF_P_/CLK``
+     - at most 4.3 ps
 
 ``make handoff`` prints each register with its arrival and the mean at every
-corner.
+corner (run r22).
 
 The files belong with the final netlist and its parasitics. They set
 propagated clocks, the driving cell ``BUFx2_ASAP7_75t_L`` on every input
@@ -184,23 +186,24 @@ Checks of the views
      - every boundary slack of two abutted instances with the Liberty
        views within 10 ps of flat timing with the final netlist and SPEF,
        at SS, TT and FF
-     - 0 of 1,512 boundary slacks beyond, worst 8.1 ps (run r13)
+     - 0 of 1,512 boundary slacks beyond, worst 5.1 ps (run r22)
    * - ``make pin-match``
      - the pin-order file against the abstract, and every east stream and
        sideband pin against its west twin
      - 649 signal pins and 84 pin pairs, no fault (``make pin-match``)
    * - block sign-off
      - the whole sign-off run of ``hydra_sme``
-     - ``SIGNOFF PASS``, 28 checks (run r13)
+     - ``SIGNOFF PASS``, 29 checks (run r22)
    * - pair sign-off
      - the whole sign-off run of ``hydra_pair`` on the block's abstract,
        Liberty views and GDS
      - ``SIGNOFF OPEN`` with 28 checks passed. The pair's port budgets are
-       open (design review, DR-13), and flat timing stands in (run r15)
+       open (design review, DR-13), and flat timing stands in
+       (``make flat-pair``, every endpoint passes, run r22)
    * - ``make check-final``
      - clock trees, scan shift through all eight chains and reset from an
        unknown state on the final netlist
-     - pass (run r13)
+     - pass (run r22)
 
 Each result names the run on which the check passed, or the target that
 prints it for the views in the folder. A rebuilt layout must pass the
@@ -262,20 +265,20 @@ layout whose views ``make handoff`` packs.
 corner  clock    mean (ps)  insertion   skew (ps) registers
                             (ps)
 ======= ======== ========== =========== ========= =================
-SS      core_clk 242.0      274.6       22.2      16,922
-SS      lite_clk 259.3      280.9       3.6       104
-TT      core_clk 185.8      210.2       18.4      16,922
-TT      lite_clk 200.4      216.3       4.4       104
-FF      core_clk 156.2      178.8       19.4      16,922
-FF      lite_clk 169.7      184.6       6.4       104
+SS      core_clk 240.9      276.6       24.9      16,922
+SS      lite_clk 263.1      284.8       3.3       104
+TT      core_clk 184.7      211.4       21.4      16,922
+TT      lite_clk 203.6      219.9       4.5       104
+FF      core_clk 155.0      178.0       20.0      16,922
+FF      lite_clk 172.5      187.3       5.9       104
 ======= ======== ========== =========== ========= =================
 
-The skew across both clocks is 29.7 ps at SS, 26.0 ps at TT and 26.6 ps at
-FF, and lite_clk's mean lies 17.3, 14.7 and 13.5 ps after core_clk's (``make
-clock-tree``). The limits are 350 ps of insertion and 80 ps of skew. The
+The skew across both clocks is 33.5 ps at SS, 30.8 ps at TT and 30.7 ps at
+FF, and lite_clk's mean lies 22.3, 18.9 and 17.5 ps after core_clk's (``make
+clock-tree``, run r22). The limits are 350 ps of insertion and 80 ps of skew. The
 SRAM macros and the six flip-flops of the reset synchronizers that clear
 at once are clocked ahead of the registers on purpose. The synchronizers
-lie 28 ps (core_clk) and 45 ps (lite_clk) before the mean at SS and are
+lie 30 to 32 ps (core_clk) and 49 ps (lite_clk) before the mean at SS and are
 not in the table.
 
 Port budgets
@@ -350,7 +353,7 @@ The outline is a whole number of sites (0.054 um) and rows (0.270 um). The
 pair places the west instance 8.64 um from its lower left corner, the least
 common multiple of the site, the row and every routing pitch, and the east
 instance against it, both in orientation R0. ``hydra_pair`` measures
-596.916 x 199.260 um with its margins (run r15).
+596.916 x 199.260 um with its margins.
 
 Power
 -----
@@ -369,15 +372,15 @@ The static IR-drop limit of 3% per rail is shared out between the levels:
 ====================== ======= =============================================
 grid                   limit   measured
 ====================== ======= =============================================
-block, below the bumps 2%      VSS 1.40% (9.79 mV), VDD 0.93% (6.48 mV), run r13
-level above            1%      0.29% (2.04 mV), ``hydra_pair``, run r15
+block, below the bumps 2%      VSS 1.39% (9.76 mV), VDD 0.93% (6.48 mV), run r22
+level above            1%      0.31% (2.16 mV), ``hydra_pair``, run r22
 ====================== ======= =============================================
 
 The block's drop was computed with the supply fed at bumps on its M9
 straps, in rows at 25, 75, 125 and 175 um above its south edge, with VDD
 and VSS alternating every 25 um along each row. Each bump is taken as three
 points 4 um apart along its strap, under a 16 um pad. The worst drop of both
-rails lies at the full-resolution line buffer on the west edge (run r13).
+rails lies at the full-resolution line buffer on the west edge (run r22).
 
 ====== ======================================================
 rail   strap centres with bumps (um from the west edge)
@@ -388,7 +391,7 @@ VSS    48.28, 91.48, 156.28, 199.48, 242.68
 
 This bump map is an assumption of the block. A chip that feeds the block at
 other places must analyse the drop again. The block draws 61.8 mW, of which
-the SRAM macros draw 47.7 mW (run r13).
+the SRAM macros draw 47.7 mW (run r22).
 
 Resets
 ------
@@ -421,6 +424,20 @@ plane must leave core reset in the same cycle, as the pair's shared reset
 ensures. Otherwise the frame counts in their sideband words differ and the
 east instance waits for each upstream word until the timeout.
 
+The assertion must reach the valid and ready outputs within one period of
+their clock less the output's budget, 328 ps for the AXI4 outputs in
+``func``. The block's constraints keep 70 ps of that bound for the level
+above, and the block meets the rest from its pin with 18.6 ps to spare at SS
+(run r22). The level above has this share for its reset trunk to the
+block's pin and its own output buffers. In the pair the trunk to each
+instance (145 um, a BUFx12f at the port and a BUFx6f before the pin) and
+the output buffer take 100 ps, and flat timing of the pair meets the bound
+by 5.3 ps at SS (``make flat-pair``, run r22). The pair's constraints
+count the bound from the pair's reset port and keep no share for the chip,
+so the chip's reset distribution up to that port lies outside it. The
+reset's fall is asynchronous, so the outputs are low from the first rising
+edge that comes at least this bound after it.
+
 A lite reset alone leaves the configuration and the processing untouched.
 The response of an access in flight is lost, although the access itself is
 performed once. In test mode both resets act as in function (Scan).
@@ -431,7 +448,7 @@ Scan
 Every flip-flop but the ten of the reset synchronizers lies on one of eight
 chains. The lengths are those of ``hydra_sme.scan_chains`` as written by
 ``make final``. ``make check-final`` shifted through all eight chains on
-run r13.
+run r22.
 
 ======== ======== ======== ==========
 chain    clock    length   inversions
@@ -441,7 +458,7 @@ chain    clock    length   inversions
 2        core_clk 2,417    2,418
 3        core_clk 2,417    2,417
 4        core_clk 2,417    2,417
-5        core_clk 2,417    2,418
+5        core_clk 2,417    2,417
 6        core_clk 2,418    2,418
 7        lite_clk 102      102
 ======== ======== ======== ==========
@@ -521,7 +538,7 @@ figure                                          value             source
 socket's share of the period, each way          65%, 609 ps       constraints, func
 read latency covered                            120 cycles        HYDRA-SME specification
 write-back after a frame's last pixel, limit    40,000 cycles     HYDRA-SME specification
-write-back after a frame's last pixel, measured 18,858 cycles     sign-off bench, run r13
+write-back after a frame's last pixel, measured 18,858 cycles     sign-off bench, run r22
 =============================================== ================= ======================
 
 The limit of 40,000 cycles holds for a socket that accepts a request and

@@ -40,7 +40,7 @@ registers       reset values, strobes, W1C, SLVERR, channel orders, settings
                 written in mid-frame
 =============== ==============================================================
 
-The sign-off command's function checks pass on commit 8bfe8cb (run r13): all twelve
+The sign-off command's function checks pass in the release run r22 (commit 5ef143b): all twelve
 runs in 28 to 31 seconds, 99.5% of lines and 99.0% of branches covered, and
 29 of 30 mutants caught over all modules and 19 of 20 in control logic. The
 two survivors cannot change an output. A FIFO write clock inverted writes
@@ -119,12 +119,27 @@ Each was seen to fail once on a bad input.
      - every result against the model
      - one corrupted expected value for each kind of record; stub designs
        with a wrong response or latency
+   * - ``scripts/pin_match.py``
+     - the pin-order file against the abstract, and the east stream pins
+       against their west twins
+     - one pin shifted by one track in the LEF, and in the pin-order file
+   * - ``scripts/liberty_accuracy.py``
+     - boundary slacks of the Liberty views within 10 ps of flat timing
+     - the views of run r10, 18 of 1,512 slacks beyond (up to 184 ps)
+   * - ``scripts/flat_pair_timing.tcl``
+     - every endpoint of the pair, flat, in both modes at SS, TT and FF
+     - the pair of run r17, reset to the AXI4 valids -69.9 ps at SS
 
-Not run yet
------------
+Where each check runs
+---------------------
 
-Gate-level simulation, equivalence of the final netlist, the crossing check
-and every layout check wait for the routed block. The reset scheme's
-protection against a partly seen asynchronous assertion is structural, so
-RTL simulation cannot show it; the crossing check of the routed netlist
-will hold the reset inputs to their synchronizers.
+CI runs the function checks, the four-state reset simulation, the checks
+of the placed design and its floorplan, equivalence of the placed netlist
+and the early sign-off of both levels. Gate-level simulation, equivalence
+of the final netlist, the crossing check and every layout check run in the
+whole sign-off of ``make signoff``, with the project's checks of the final
+layout (``make check-final``, ``make pin-match``, ``make liberty-accuracy``
+and ``make flat-pair``). The reset scheme's protection against a partly
+seen asynchronous assertion is structural, so RTL simulation cannot show
+it; the crossing check of the routed netlist holds the reset inputs to
+their synchronizers.

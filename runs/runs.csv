@@ -22,3 +22,5 @@ r19-reset-share-70,051423c,final,8,79743,27609.5,53.4,19.3,0.0,7.4,11,0,block ke
 r20-reset-share-95,051423c,global route,8,,,,-26.7,,6.2,,,block keeps 95 ps: five reset paths miss at global route; stopped before detailed routing (share set back to 70)
 r21-signoff,051423c,signoff,8,79743,27609.5,53.4,18.6,0.0,7.9,11,0,r19 rebuilt from the committed constraints (same netlist and parasitics); SIGNOFF PASS hydra_sme with --record; check-final pass; liberty-accuracy 0 of 1512 beyond (worst 5.1 ps); pin-match pass; flat-pair pass in all six sessions (setup +5.3 ps SS; hold in an instance +8.0 ps FF)
 r21-pair,051423c,signoff (hydra_pair),8,,,90.1,-314.9,,-325.0,,0,SIGNOFF OPEN hydra_pair with --record: 27 checks pass; only the port budgets (tool row) are open; SLVT reset and output buffers; IR 0.31%
+r22-release,5ef143b,signoff (make signoff from a clean checkout),8,79743,27609.5,53.4,18.6,0.0,7.9,11,0,release 1.0: 7 of 8 steps pass in 90 min; SIGNOFF PASS hydra_sme with 29 checks and the record; check-final pin-match liberty-accuracy (worst 5.1 ps) and flat-pair pass; figures equal r21
+r22-pair,5ef143b,signoff (hydra_pair),8,,,90.1,-314.9,,-325.0,,0,release 1.0: SIGNOFF OPEN hydra_pair with 28 checks passed and the record; only the tool row is open; flat timing passes every endpoint (setup +5.3 ps SS, hold +8.0 ps FF)
