@@ -20,4 +20,5 @@ command wrote them with ``--record``, against which later runs are checked. The 
   pair (r16, r17).
 - ``fifth_signoff.rst``: the reset bound shared between the levels, and the sign-off of both levels on
   it (r18 to r21).
+- ``release.rst``: the release run of release 1.0 (r22).
 - ``signoff_excerpts.rst``: lines of the sign-off reports behind the README.
