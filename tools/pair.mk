@@ -13,7 +13,8 @@ PAIR_LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) DESIGN_TOP=hydra_pair SDC_FILE=$(abspat
   PAIR_THREADS=$(PAIR_THREADS) BLOCK_LEF=$(abspath $(BLOCK_LEF)) BLOCK_LIB=$(abspath $(call BLOCK_LIB,slow)) \
   RESULTS_DIR=$(abspath $(PAIR)/$(1)) REPORTS_DIR=$(abspath $(PAIR)/$(1))
 
-.PHONY: pair-floorplan pair-place pair-route pair-final pin-match flat-timing liberty-accuracy early-pair-layout flat-pair
+.PHONY: pair-floorplan pair-place pair-route pair-final pin-match flat-timing liberty-accuracy early-pair-layout flat-pair \
+  reset-budget
 
 # the block's views are taken as they stand, never rebuilt from here; the stamps follow their content
 define need_block_views
@@ -83,14 +84,24 @@ $(PAIR)/final/hydra_pair.gds: $(PAIR)/final/final.key
 pin-match:
 	$(PYTHON) scripts/pin_match.py $(BLOCK_LEF) $(BLOCK_VIEWS)/hydra_sme.pins
 
+# flat timing reads the pair's parasitics joined with the block's at each instance pin (scripts/stitch_spef.py):
+# read alone, the block's stop at its ports, and a net across an instance pin loses the wire on either side
+# stitch_pair_spef: corner, output; redone on every call, so that it always follows both extractions
+define stitch_pair_spef
+$(PYTHON) scripts/stitch_spef.py $(PAIR)/final/hydra_pair.spef $(call BLOCK_SPEF,$(1)) hydra_sme u_west u_east -o $(2)
+endef
+
 # boundary paths at each corner, flat with the block's netlist and parasitics, then with its Liberty views
-FLAT_ENV = PAIR_NETLIST=$(PAIR)/final/hydra_pair.v PAIR_SPEF=$(PAIR)/final/hydra_pair.spef SDC_FILE=$(PAIR_SDC) \
+FLAT_ENV = PAIR_NETLIST=$(PAIR)/final/hydra_pair.v SDC_FILE=$(PAIR_SDC) \
   FLOW_HOME=$(FLOW_HOME) BLOCK_NETLIST=$(BLOCK_NETLIST) TIMING_DIR=$(PAIR)/timing
 flat-timing: $(PAIR)/final/hydra_pair.gds
 	@mkdir -p $(PAIR)/timing
 	@status=0; for corner in $(PAIR_CORNERS); do \
+	  $(call stitch_pair_spef,$$corner,$(PAIR)/timing/hydra_pair.$$corner.spef) || { status=1; continue; }; \
 	  for view in flat liberty; do \
-	    $(FLAT_ENV) CORNER=$$corner VIEW=$$view BLOCK_SPEF=$(call BLOCK_SPEF,$$corner) BLOCK_LIB=$(call BLOCK_LIB,$$corner) \
+	    spef=$(PAIR)/final/hydra_pair.spef; [ $$view = flat ] && spef=$(PAIR)/timing/hydra_pair.$$corner.spef; \
+	    $(FLAT_ENV) PAIR_SPEF=$$spef CORNER=$$corner VIEW=$$view BLOCK_SPEF=$(call BLOCK_SPEF,$$corner) \
+	      BLOCK_LIB=$(call BLOCK_LIB,$$corner) \
 	      sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(PAIR)/timing/$${view}_$$corner.log 2>&1 \
 	      || { status=1; echo "FAIL flat timing: $$view view at $$corner"; tail -3 $(PAIR)/timing/$${view}_$$corner.log; }; \
 	  done; \
@@ -111,7 +122,7 @@ FLAT_PAIR_DIR ?= $(PAIR)/flat
 FLAT_PAIR_SDC ?= $(PAIR_SDC)
 FLAT_PAIR_INPUTS = $(PAIR)/final/hydra_pair.v $(PAIR)/final/hydra_pair.spef $(FLAT_PAIR_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl \
   $(BLOCK_NETLIST) $(foreach corner,$(PAIR_CORNERS),$(call BLOCK_SPEF,$(corner)))
-FLAT_PAIR_ENV = PAIR_NETLIST=$(PAIR)/final/hydra_pair.v PAIR_SPEF=$(PAIR)/final/hydra_pair.spef SDC_FILE=$(FLAT_PAIR_SDC) \
+FLAT_PAIR_ENV = PAIR_NETLIST=$(PAIR)/final/hydra_pair.v SDC_FILE=$(FLAT_PAIR_SDC) \
   FLOW_HOME=$(FLOW_HOME) BLOCK_NETLIST=$(BLOCK_NETLIST) FLAT_DIR=$(FLAT_PAIR_DIR)
 
 .PHONY: flat-pair
@@ -120,10 +131,12 @@ flat-pair:
 	@mkdir -p $(FLAT_PAIR_DIR)
 	@rm -f $(foreach session,$(FLAT_PAIR_SESSIONS),$(addprefix $(FLAT_PAIR_DIR)/$(session).,log tsv rpt status))
 	@sha256sum $(FLAT_PAIR_INPUTS) > $(FLAT_PAIR_DIR)/inputs.sha256
+	@for corner in $(PAIR_CORNERS); do $(call stitch_pair_spef,$$corner,$(FLAT_PAIR_DIR)/hydra_pair.$$corner.spef) || exit 1; done
 	@for session in $(FLAT_PAIR_SESSIONS); do \
 	  while [ $$(jobs -rp | wc -l) -ge $(PAIR_THREADS) ]; do wait -n; done; \
 	  mode=$${session%_*}; corner=$${session#*_}; test_pins=held; [ $$mode = shift ] && test_pins=free; \
-	  { $(FLAT_PAIR_ENV) SDC_TEST_PINS=$$test_pins SIGNOFF_MODE=$$mode CORNER=$$corner BLOCK_SPEF=$(call BLOCK_SPEF,$$corner) \
+	  { $(FLAT_PAIR_ENV) PAIR_SPEF=$(FLAT_PAIR_DIR)/hydra_pair.$$corner.spef SDC_TEST_PINS=$$test_pins SIGNOFF_MODE=$$mode \
+	      CORNER=$$corner BLOCK_SPEF=$(call BLOCK_SPEF,$$corner) \
 	      sta -threads 1 -no_init -no_splash -exit scripts/flat_pair_timing.tcl > $(FLAT_PAIR_DIR)/$$session.log 2>&1; \
 	    echo $$? > $(FLAT_PAIR_DIR)/$$session.status; tail -1 $(FLAT_PAIR_DIR)/$$session.log; } & \
 	done; wait
@@ -131,3 +144,24 @@ flat-pair:
 	sha256sum --quiet -c $(FLAT_PAIR_DIR)/inputs.sha256 || { echo "FAIL flat pair timing: inputs changed during the run"; status=1; }; \
 	$(PYTHON) scripts/flat_pair_summary.py $(FLAT_PAIR_DIR) $(FLAT_PAIR_SESSIONS) | tee $(FLAT_PAIR_DIR)/summary.txt || status=1; \
 	exit $$status
+
+# the worst reset assertion paths at SS: the block alone, the pair flat and the pair with the block's Liberty view,
+# split into segments at both levels and held to the share of each bound that the block keeps for the pair
+RESET_DIR := $(PAIR)/reset
+reset-budget: $(PAIR)/final/hydra_pair.gds
+	@mkdir -p $(RESET_DIR)
+	@rm -f $(RESET_DIR)/*.rpt $(RESET_DIR)/*.tsv $(RESET_DIR)/budget.rst
+	@$(call stitch_pair_spef,slow,$(RESET_DIR)/hydra_pair.slow.spef)
+	@status=0; for view in block flat liberty; do \
+	  sdc=$(PAIR_SDC); spef=$(PAIR)/final/hydra_pair.spef; \
+	  [ $$view = block ] && sdc=$(SME_SDC); [ $$view = flat ] && spef=$(RESET_DIR)/hydra_pair.slow.spef; \
+	  { VIEW=$$view CORNER=slow OUT_DIR=$(RESET_DIR) SDC_FILE=$$sdc FLOW_HOME=$(FLOW_HOME) BLOCK_NETLIST=$(BLOCK_NETLIST) \
+	      BLOCK_SPEF=$(call BLOCK_SPEF,slow) BLOCK_LIB=$(call BLOCK_LIB,slow) PAIR_NETLIST=$(PAIR)/final/hydra_pair.v \
+	      PAIR_SPEF=$$spef sta -no_init -no_splash -exit scripts/reset_paths.tcl > $(RESET_DIR)/$$view.log 2>&1; \
+	    echo $$? > $(RESET_DIR)/$$view.status; } & \
+	done; wait; \
+	for view in block flat liberty; do \
+	  [ "$$(cat $(RESET_DIR)/$$view.status)" = 0 ] && grep -q "^reset paths ($$view view, slow)" $(RESET_DIR)/$$view.log \
+	    || { status=1; echo "FAIL reset paths: $$view view"; tail -3 $(RESET_DIR)/$$view.log; }; \
+	done; [ $$status -eq 0 ]
+	$(PYTHON) scripts/reset_budget.py $(SME_SDC) $(RESET_DIR) slow $(RESET_DIR)/budget.rst
