@@ -197,7 +197,7 @@ check-final:
 
 # the whole sign-off: each level to GDS, the sign-off command on each, and the project's own checks of what it
 # does not measure; every step runs, only SIGNOFF PASS passes a level, and the count of failures ends the run
-SIGNOFF_STEPS := final check-final signoff-block pair-final pin-match liberty-accuracy flat-pair signoff-pair
+SIGNOFF_STEPS := final check-final signoff-block pair-final pin-match liberty-accuracy flat-pair reset-budget signoff-pair
 .PHONY: signoff signoff-block signoff-pair
 
 signoff:

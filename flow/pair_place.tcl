@@ -69,12 +69,17 @@ foreach bterm $ports {
     set cell $clock_buffer
   }
   set iterms [[$bterm getNet] getITerms]
-  if {[$bterm getIoType] eq "INPUT"} {
-    set pin_cell $cell
-    if {$name in $reset_ports} {
-      set cell $reset_port_buffer
-      set pin_cell $reset_pin_buffer
+  if {[$bterm getIoType] eq "INPUT" && $name in $reset_ports} {
+    # a reset gets one strong buffer at the port for each instance, and its branch runs from there to the pin
+    # unbuffered: a buffer in front of the pin costs more than the slower edge that the block's input then sees,
+    # and one buffer for both branches, with half the load on the port, drives them more slowly than two
+    foreach iterm $iterms {
+      insert_buffer -buffer_cell $reset_port_buffer -load_pins [list [$iterm getName]] \
+        -location [inside $bterm $reset_port_buffer] -buffer_name port_buffer_
+      incr count
     }
+  } elseif {[$bterm getIoType] eq "INPUT"} {
+    set pin_cell $cell
     if {[llength $iterms] > 1} {
       insert_buffer -buffer_cell $cell -net $name -location [inside $bterm $cell] \
         -buffer_name port_buffer_
@@ -97,12 +102,15 @@ foreach bterm $ports {
 }
 puts "port buffers: $count for [llength $ports] ports"
 
-# the reset trees keep their sizes: slew repair would take the port's driver down and cut its trunk into stages
+# the reset branches keep their buffers and wires: slew repair would take the drivers down and cut each branch
+# into stages
 foreach name $reset_ports {
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets $name] -filter "direction == input"]]
-  set trunk [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
-  set_dont_touch [get_cells -of_objects [get_pins -of_objects $trunk]]
-  set_dont_touch $trunk
+  set drivers [get_cells -of_objects [get_pins -of_objects [get_nets $name] -filter "direction == input"]]
+  if {[llength $drivers] != [llength $instances]} {
+    error "$name drives [llength $drivers] buffers, not one for each instance"
+  }
+  set_dont_touch $drivers
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $drivers -filter "direction == output"]]
 }
 
 detailed_placement

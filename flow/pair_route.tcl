@@ -44,6 +44,15 @@ if {![llength $seam_nets]} {
 }
 puts "seam nets: [llength $seam_nets]"
 
+# the reset branches run 145 um from the port buffer to each instance pin: at the least width that wire takes
+# 18 ps and slows the edge at the pin, so they take the widest widths that keep to the layers' width tables
+create_ndr -name reset_branch -width $reset_branch_widths -spacing $reset_branch_spacings
+foreach name $reset_ports {
+  foreach driver [get_cells -of_objects [get_pins -of_objects [get_nets $name] -filter "direction == input"]] {
+    assign_ndr -ndr reset_branch -net [get_full_name [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]]
+  }
+}
+
 # global route: signals on M2 to M7 with M1 pins, clocks on M4 to M7
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_route -congestion_report_file $reports/congestion.rpt -verbose

@@ -18,10 +18,14 @@ set port_buffer BUFx2_ASAP7_75t_L
 set clock_buffer BUFx4f_ASAP7_75t_L
 set clock_ports {core_clk lite_clk}
 # a reset's assertion must reach both instances' AXI4 and stream valids within a period, across 145 um each way,
-# and the block leaves the pair 70 ps of that bound for its reset trunk and its output buffers
+# and the block leaves the pair 70 ps of that bound for its reset branches and its output buffers
 set reset_port_buffer BUFx12f_ASAP7_75t_SL
-set reset_pin_buffer BUFx6f_ASAP7_75t_SL
-set output_buffer BUFx4f_ASAP7_75t_SL
+# the reset branches' wide wires: the least widths above the minimum in each layer's width table, with the
+# spacing that the layers ask of a wide wire
+set reset_branch_widths {M2 0.09 M3 0.09 M4 0.12 M5 0.12 M6 0.16 M7 0.16}
+set reset_branch_spacings {M2 0.036 M3 0.036 M4 0.072 M5 0.072 M6 0.072 M7 0.072}
+# an output buffer passes a reset's assertion too: a BUFx6f drives the external 5 fF in 18.6 ps at SS, a BUFx4f in 21.1
+set output_buffer BUFx6f_ASAP7_75t_SL
 set reset_ports {core_rst_n lite_rst_n}
 
 # margin grid
