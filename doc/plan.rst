@@ -69,8 +69,8 @@ with SLVT cells on at most 35% of all cells.
 A reset's assertion must reach the valid and ready outputs within one
 period of their clock less the output's budget, counted from the reset
 pin. The block keeps 70 ps of that bound for the level above, whose reset
-trunk and output buffers it covers, and meets the rest itself, 258 ps for
-the AXI4 outputs.
+buffers, branches to the block's pin and output buffers it covers, and
+meets the rest itself, 258 ps for the AXI4 outputs.
 
 Clock trees
 -----------
