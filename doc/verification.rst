@@ -129,6 +129,16 @@ Each was seen to fail once on a bad input.
    * - ``scripts/flat_pair_timing.tcl``
      - every endpoint of the pair, flat, in both modes at SS, TT and FF
      - the pair of run r17, reset to the AXI4 valids -69.9 ps at SS
+   * - ``scripts/stitch_spef.py``
+     - the pair's parasitics joined with the block's at every instance pin,
+       for flat timing; units, names and every line of both files read
+     - a block SPEF cut off in mid-net; a block SPEF in other capacitance
+       units
+   * - ``scripts/reset_budget.py`` (``make reset-budget``)
+     - the pair's part of the worst reset assertion path within the 70 ps
+       that the block keeps for it; every reset item met flat by 10 ps and
+       with the Liberty view; the segments add up to each arrival
+     - release 1.0's pair (run r22): its part 100.6 ps, flat slack 3.3 ps
 
 Where each check runs
 ---------------------
@@ -138,8 +148,25 @@ of the placed design and its floorplan, equivalence of the placed netlist
 and the early sign-off of both levels. Gate-level simulation, equivalence
 of the final netlist, the crossing check and every layout check run in the
 whole sign-off of ``make signoff``, with the project's checks of the final
-layout (``make check-final``, ``make pin-match``, ``make liberty-accuracy``
-and ``make flat-pair``). The reset scheme's protection against a partly
+layout (``make check-final``, ``make pin-match``, ``make liberty-accuracy``,
+``make flat-pair`` and ``make reset-budget``). The reset scheme's protection against a partly
 seen asynchronous assertion is structural, so RTL simulation cannot show
 it; the crossing check of the routed netlist holds the reset inputs to
 their synchronizers.
+
+Flat timing before release 1.0.1
+--------------------------------
+
+Until release 1.0.1, flat timing of the pair read each instance's
+parasitics with ``read_spef -path`` and the pair's own on top. The timer
+looks a driver's network up by the highest net that it drives, so for
+every net across an instance pin it used the pair's network, which ends at
+the pin: the wire beyond the pin and the wire into a load beyond it were
+lost. The flat figures of releases up to 1.0, and the Liberty views'
+accuracy measured against them, were taken so; release 1.0's reset path
+read +5.3 ps where the joined parasitics give +3.3 ps, and the views'
+worst difference was 5.1 ps where it is 2.4 ps now
+(``runs/sixth_signoff.rst``). Flat timing now reads parasitics joined at
+each pin by ``scripts/stitch_spef.py``. Coupling capacitances of a joined
+block net are taken to ground, as the timer takes every coupling
+capacitance by default.

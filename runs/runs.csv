@@ -23,4 +23,9 @@ r20-reset-share-95,051423c,global route,8,,,,-26.7,,6.2,,,block keeps 95 ps: fiv
 r21-signoff,051423c,signoff,8,79743,27609.5,53.4,18.6,0.0,7.9,11,0,r19 rebuilt from the committed constraints (same netlist and parasitics); SIGNOFF PASS hydra_sme with --record; check-final pass; liberty-accuracy 0 of 1512 beyond (worst 5.1 ps); pin-match pass; flat-pair pass in all six sessions (setup +5.3 ps SS; hold in an instance +8.0 ps FF)
 r21-pair,051423c,signoff (hydra_pair),8,,,90.1,-314.9,,-325.0,,0,SIGNOFF OPEN hydra_pair with --record: 27 checks pass; only the port budgets (tool row) are open; SLVT reset and output buffers; IR 0.31%
 r22-release,5ef143b,signoff (make signoff from a clean checkout),8,79743,27609.5,53.4,18.6,0.0,7.9,11,0,release 1.0: 7 of 8 steps pass in 90 min; SIGNOFF PASS hydra_sme with 29 checks and the record; check-final pin-match liberty-accuracy (worst 5.1 ps) and flat-pair pass; figures equal r21
-r22-pair,5ef143b,signoff (hydra_pair),8,,,90.1,-314.9,,-325.0,,0,release 1.0: SIGNOFF OPEN hydra_pair with 28 checks passed and the record; only the tool row is open; flat timing passes every endpoint (setup +5.3 ps SS, hold +8.0 ps FF)
+r22-pair,5ef143b,signoff (hydra_pair),8,,,90.1,-314.9,,-325.0,,0,release 1.0: SIGNOFF OPEN hydra_pair with 28 checks passed and the record; only the tool row is open; flat timing passes every endpoint (setup +5.3 ps SS; hold +8.0 ps FF)
+r22-retimed,5ef143b,flat timing (hydra_pair),8,,,,,,,,,release 1.0's pair timed again with the parasitics joined at the instance pins: reset to AXI4 ready +3.3 ps flat (+5.3 ps without the join) and +3.7 ps with the Liberty view; the pair's part 100.6 ps of the block's 70 ps share
+r23-two-x16f,,route (hydra_pair),8,,,,,,,,0,a BUFx16f at each reset port for each instance and no pin buffer; minimum-width branches; reset path +16.6 ps flat and +17.1 ps view; pair sign-off +13.3 ps; not committed
+r23-one-x24,,route (hydra_pair),8,,,,,,,,0,one BUFx24 for both branches; BUFx6f outputs; reset path +15.1 ps flat and +15.7 ps view; not committed
+r23-wide-x16f,,route (hydra_pair),8,,,,,,,,0,a BUFx16f for each branch on wide wires (non-default rule); BUFx6f outputs; reset path +29.0 ps flat and +29.5 ps view; pair sign-off +15.1 ps; pair drc lvs and routing pass; not committed
+r23,6c46a82,signoff (hydra_pair),8,,,,-305.0,,-319.7,,0,a BUFx12f for each branch on wide wires; pair's part 68.3 ps of 70 ps; reset path +29.2 ps flat and +29.8 ps view and +15.3 ps in the pair's sign-off; flat-pair pass (setup +21.2 ps SS); liberty-accuracy worst 2.4 ps; whole pair run with --record SIGNOFF OPEN on the two tool rows

@@ -1,17 +1,17 @@
 name,figure,value
-hydra_pair,cell_area_um2,110.808
+hydra_pair,cell_area_um2,128.596
 hydra_pair,core_area_um2,117226
 hydra_pair,die_area_um2,118941
 hydra_pair,excepted_endpoints,160
 hydra_pair,exceptions,12
-hydra_pair,hold_slack_ns,-0.325017
+hydra_pair,hold_slack_ns,-0.319738
 hydra_pair,max_delays_ns,12.8125
 hydra_pair,period_ns,0.9375
-hydra_pair,power_mw,123.631
-hydra_pair,setup_slack_ns,-0.314872
+hydra_pair,power_mw,123.639
+hydra_pair,setup_slack_ns,-0.305002
 hydra_pair,synth_cells,0
 hydra_pair,timed_endpoints,2216
-hydra_pair,wire_length_um,11810.9
+hydra_pair,wire_length_um,11888.9
 hydra_sme,bench_passthrough_cycles,3
 hydra_sme,bench_pixel_rate_mpix_s,266.67
 hydra_sme,bench_writeback_cycles,18858
