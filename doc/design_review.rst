@@ -112,10 +112,11 @@ First review
      - Port budgets at both levels count from the mean clock arrival at
        hydra_sme's registers; the pair's configuration gives its budgets.
      - early run of ``hydra_pair`` passes; the whole run of the routed
-       pair (r22) counts the pair's budgets from the clock port (output
-       setup -315 ps, input hold -325 ps at SS), listed as open; the
-       block's own run meets the budgets from its register arrival, and
-       ``make flat-pair`` meets them flat from the mean arrival (r22)
+       pair (r24) counts the pair's budgets from the clock port (output
+       setup -305 ps, input hold -320 ps at SS), listed as open in two
+       item rows; the block's own run meets the budgets from its register
+       arrival, and ``make flat-pair`` meets them flat from the mean
+       arrival (r24)
    * - DR-14
      - The cell setting, read as a ceiling, is 1.5 times too high.
      - serious as reported

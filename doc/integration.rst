@@ -7,7 +7,7 @@ biplane C-arm. The two instances of a plane are abutted east to west as in
 through it into the east instance and leaves the east instance unchanged,
 and the west instance tells the east one which stent it has taken. The
 block measures 289.818 x 181.980 um and is signed off on the release run
-r22 (release 1.0). This
+r24 (release 1.0.1). This
 document gives what the chip must provide and what it may rely on. Ports
 and registers are defined in the HYDRA-SME interface specification, and
 the function in the HYDRA-SME specification.
@@ -36,27 +36,27 @@ in the folder is committed.
    * - ``hydra_sme.gds``
      - layout merged with the kit's cells, with empty SRAM cells
      - ``make final``
-     - block and pair sign-off, run r22
+     - block and pair sign-off, run r24
    * - ``hydra_sme.lef``
      - abstract with outline, pins, M9 supply straps and obstructions
      - ``make final``
-     - ``make pin-match`` and the pair's routing, run r22
+     - ``make pin-match`` and the pair's routing, run r24
    * - ``hydra_sme_slow.lib``, ``hydra_sme_typical.lib``,
        ``hydra_sme_fast.lib``
      - timing models at SS, TT and FF, functional mode
      - ``make final``
-     - ``make liberty-accuracy``, run r22
+     - ``make liberty-accuracy``, run r24
    * - ``hydra_sme.v``
      - final netlist
      - ``make final``
      - ``make check-final`` (scan shift, reset from an unknown state),
-       run r22
+       run r24
    * - ``hydra_sme.slow.spef``, ``hydra_sme.typical.spef``,
        ``hydra_sme.fast.spef``
      - extracted parasitics
      - ``make final``
      - flat timing in ``make liberty-accuracy`` and ``make flat-pair``,
-       run r22
+       run r24
    * - ``hydra_sme_func.sdc``, ``hydra_sme_shift.sdc``
      - standalone constraints, one file for each mode
      - ``make handoff``
@@ -68,7 +68,7 @@ in the folder is committed.
    * - ``hydra_sme.scan_chains``
      - scan chain order
      - ``make final``
-     - ``make check-final`` (scan shift), run r22
+     - ``make check-final`` (scan shift), run r24
    * - ``MANIFEST``
      - size, SHA-256 and origin of every file above
      - ``make handoff``
@@ -160,7 +160,7 @@ three.
      - at most 4.3 ps
 
 ``make handoff`` prints each register with its arrival and the mean at every
-corner (run r22).
+corner (run r24).
 
 The files belong with the final netlist and its parasitics. They set
 propagated clocks, the driving cell ``BUFx2_ASAP7_75t_L`` on every input
@@ -186,24 +186,24 @@ Checks of the views
      - every boundary slack of two abutted instances with the Liberty
        views within 10 ps of flat timing with the final netlist and SPEF,
        at SS, TT and FF
-     - 0 of 1,512 boundary slacks beyond, worst 5.1 ps (run r22)
+     - 0 of 1,512 boundary slacks beyond, worst 2.4 ps (run r24)
    * - ``make pin-match``
      - the pin-order file against the abstract, and every east stream and
        sideband pin against its west twin
      - 649 signal pins and 84 pin pairs, no fault (``make pin-match``)
    * - block sign-off
      - the whole sign-off run of ``hydra_sme``
-     - ``SIGNOFF PASS``, 29 checks (run r22)
+     - ``SIGNOFF PASS``, 29 checks (run r24)
    * - pair sign-off
      - the whole sign-off run of ``hydra_pair`` on the block's abstract,
        Liberty views and GDS
      - ``SIGNOFF OPEN`` with 28 checks passed. The pair's port budgets are
        open (design review, DR-13), and flat timing stands in
-       (``make flat-pair``, every endpoint passes, run r22)
+       (``make flat-pair``, every endpoint passes, run r24)
    * - ``make check-final``
      - clock trees, scan shift through all eight chains and reset from an
        unknown state on the final netlist
-     - pass (run r22)
+     - pass (run r24)
 
 Each result names the run on which the check passed, or the target that
 prints it for the views in the folder. A rebuilt layout must pass the
@@ -275,7 +275,7 @@ FF      lite_clk 172.5      187.3       5.9       104
 
 The skew across both clocks is 33.5 ps at SS, 30.8 ps at TT and 30.7 ps at
 FF, and lite_clk's mean lies 22.3, 18.9 and 17.5 ps after core_clk's (``make
-clock-tree``, run r22). The limits are 350 ps of insertion and 80 ps of skew. The
+clock-tree``, run r24). The limits are 350 ps of insertion and 80 ps of skew. The
 SRAM macros and the six flip-flops of the reset synchronizers that clear
 at once are clocked ahead of the registers on purpose. The synchronizers
 lie 30 to 32 ps (core_clk) and 49 ps (lite_clk) before the mean at SS and are
@@ -372,15 +372,15 @@ The static IR-drop limit of 3% per rail is shared out between the levels:
 ====================== ======= =============================================
 grid                   limit   measured
 ====================== ======= =============================================
-block, below the bumps 2%      VSS 1.39% (9.76 mV), VDD 0.93% (6.48 mV), run r22
-level above            1%      0.31% (2.16 mV), ``hydra_pair``, run r22
+block, below the bumps 2%      VSS 1.39% (9.76 mV), VDD 0.93% (6.48 mV), run r24
+level above            1%      VDD 0.29% (2.00 mV), VSS 0.22%, ``hydra_pair``, run r24
 ====================== ======= =============================================
 
 The block's drop was computed with the supply fed at bumps on its M9
 straps, in rows at 25, 75, 125 and 175 um above its south edge, with VDD
 and VSS alternating every 25 um along each row. Each bump is taken as three
 points 4 um apart along its strap, under a 16 um pad. The worst drop of both
-rails lies at the full-resolution line buffer on the west edge (run r22).
+rails lies at the full-resolution line buffer on the west edge (run r24).
 
 ====== ======================================================
 rail   strap centres with bumps (um from the west edge)
@@ -391,7 +391,7 @@ VSS    48.28, 91.48, 156.28, 199.48, 242.68
 
 This bump map is an assumption of the block. A chip that feeds the block at
 other places must analyse the drop again. The block draws 61.8 mW, of which
-the SRAM macros draw 47.7 mW (run r22).
+the SRAM macros draw 47.7 mW (run r24).
 
 Resets
 ------
@@ -426,17 +426,50 @@ east instance waits for each upstream word until the timeout.
 
 The assertion must reach the valid and ready outputs within one period of
 their clock less the output's budget, 328 ps for the AXI4 outputs in
-``func``. The block's constraints keep 70 ps of that bound for the level
-above, and the block meets the rest from its pin with 18.6 ps to spare at SS
-(run r22). The level above has this share for its reset trunk to the
-block's pin and its own output buffers. In the pair the trunk to each
-instance (145 um, a BUFx12f at the port and a BUFx6f before the pin) and
-the output buffer take 100 ps, and flat timing of the pair meets the bound
-by 5.3 ps at SS (``make flat-pair``, run r22). The pair's constraints
-count the bound from the pair's reset port and keep no share for the chip,
-so the chip's reset distribution up to that port lies outside it. The
-reset's fall is asynchronous, so the outputs are low from the first rising
-edge that comes at least this bound after it.
+``func``. The reset's fall is asynchronous, so the outputs are low from
+the first rising edge that comes at least this bound after it.
+
+The block's constraints keep 70 ps of each reset bound for the level
+above, and time the rest from the block's reset pin, with a
+BUFx2_ASAP7_75t_L driving the pin and 5 fF on each output. The block
+meets it with 18.6 ps to spare at SS (its sign-off, run r24). The share covers the
+level above's part of the path: from its reset port to the block's pin,
+and from the block's output pin to its own output port.
+
+In the pair each reset port drives one BUFx12f for each instance, beside
+the port, and each branch runs 145 um to the instance pin on wide wires
+(0.16 um on M6 and M7, 0.12 um on M4 and M5). Every output leaves through
+a BUFx6f. With the block's Liberty view at SS, the pair's part of the
+worst path takes 68.3 ps of the 70 ps: 47.4 ps to the instance pin and
+20.9 ps from the instance's output pin to the port (``make
+reset-budget``, ``runs/reset_budget.rst``, run r24). Inside the pair the
+block's path takes 5.6 ps more than alone at its first buffer, on the
+slower edge of the branch, and 8.8 ps less at its output buffer, which
+drives the pair's buffer instead of 5 fF. Flat timing meets the bound by
+29.2 ps at SS (``make flat-pair``), and the pair's sign-off reads it at
++15.3 ps with the block's Liberty view. That sign-off figure is low,
+since its extraction takes the wide branches for minimum-width wires
+(2.0 kOhm against 0.56 kOhm). ``lite_rst_n`` and the AXI4-Lite ready
+outputs are bounded by a lite_clk period and meet it by more than 600 ps.
+
+The pair's constraints count the bound from the pair's reset ports and
+keep no share for the chip. The chip's reset distribution must therefore
+meet two conditions at each pair's ``core_rst_n`` port:
+
+- It drives the port no slower than the constraints' driving cell, a
+  BUFx2_ASAP7_75t_L into the port's 4.9 fF (a 27 ps edge at SS), since
+  the port buffers were timed on that edge.
+- The fall reaches the port no later than it reaches the AXI4 slaves that
+  share ARESETn, the frame-store socket among them, or later by at most
+  the pair's margin of 15.3 ps at SS. The bound counts from the pair's
+  port, while a slave holds its own interface in reset from the moment
+  the fall reaches it, so every picosecond that the pair's port lags
+  comes off that margin.
+
+A chip whose distribution cannot hold that skew times the assertion from
+its own reset source and leaves the pair a share of the bound, as the
+block leaves one to the pair. ``lite_rst_n`` has the same two conditions
+toward the AXI4-Lite masters, with a margin of more than 600 ps.
 
 A lite reset alone leaves the configuration and the processing untouched.
 The response of an access in flight is lost, although the access itself is
@@ -448,7 +481,7 @@ Scan
 Every flip-flop but the ten of the reset synchronizers lies on one of eight
 chains. The lengths are those of ``hydra_sme.scan_chains`` as written by
 ``make final``. ``make check-final`` shifted through all eight chains on
-run r22.
+run r24.
 
 ======== ======== ======== ==========
 chain    clock    length   inversions
@@ -538,7 +571,7 @@ figure                                          value             source
 socket's share of the period, each way          65%, 609 ps       constraints, func
 read latency covered                            120 cycles        HYDRA-SME specification
 write-back after a frame's last pixel, limit    40,000 cycles     HYDRA-SME specification
-write-back after a frame's last pixel, measured 18,858 cycles     sign-off bench, run r22
+write-back after a frame's last pixel, measured 18,858 cycles     sign-off bench, run r24
 =============================================== ================= ======================
 
 The limit of 40,000 cycles holds for a socket that accepts a request and

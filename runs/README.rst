@@ -20,5 +20,10 @@ command wrote them with ``--record``, against which later runs are checked. The 
   pair (r16, r17).
 - ``fifth_signoff.rst``: the reset bound shared between the levels, and the sign-off of both levels on
   it (r18 to r21).
-- ``release.rst``: the release run of release 1.0 (r22).
+- ``release.rst``: the release runs of release 1.0 (r22) and release 1.0.1 (r24).
+- ``sixth_signoff.rst``: the pair's reset branches brought within the block's share, and flat timing
+  with the parasitics joined at the instance pins (r22-retimed, r23).
+- ``reset_budget_r22.rst`` and ``reset_budget.rst``: the worst reset assertion path at SS split into
+  its segments at both levels, for release 1.0's layout (r22-retimed) and release 1.0.1's (r24), as
+  ``make reset-budget`` writes them.
 - ``signoff_excerpts.rst``: lines of the sign-off reports behind the README.

@@ -29,3 +29,5 @@ r23-two-x16f,,route (hydra_pair),8,,,,,,,,0,a BUFx16f at each reset port for eac
 r23-one-x24,,route (hydra_pair),8,,,,,,,,0,one BUFx24 for both branches; BUFx6f outputs; reset path +15.1 ps flat and +15.7 ps view; not committed
 r23-wide-x16f,,route (hydra_pair),8,,,,,,,,0,a BUFx16f for each branch on wide wires (non-default rule); BUFx6f outputs; reset path +29.0 ps flat and +29.5 ps view; pair sign-off +15.1 ps; pair drc lvs and routing pass; not committed
 r23,6c46a82,signoff (hydra_pair),8,,,,-305.0,,-319.7,,0,a BUFx12f for each branch on wide wires; pair's part 68.3 ps of 70 ps; reset path +29.2 ps flat and +29.8 ps view and +15.3 ps in the pair's sign-off; flat-pair pass (setup +21.2 ps SS); liberty-accuracy worst 2.4 ps; whole pair run with --record SIGNOFF OPEN on the two tool rows
+r24-release,5faa64c,signoff (make signoff from a clean checkout),8,79743,27609.5,53.4,18.6,0.0,7.9,11,0,release 1.0.1: 8 of 9 steps pass in 81 min; SIGNOFF PASS hydra_sme with 29 checks and the record; check-final pin-match liberty-accuracy (worst 2.4 ps) flat-pair and reset-budget (pair's part 68.3 ps) pass; make handoff passes (13 views); block figures equal r22
+r24-pair,5faa64c,signoff (hydra_pair),8,,,90.2,-305.0,,-319.7,,0,release 1.0.1: SIGNOFF OPEN hydra_pair with 28 checks passed and the record; only the two tool rows are open; every reset item met (+15.3 ps SS); flat timing passes every endpoint (setup +21.2 ps SS; hold +8.0 ps FF)

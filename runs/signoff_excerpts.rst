@@ -1,24 +1,24 @@
 Sign-off excerpts
 =================
 
-Lines of the sign-off command's reports from the release run r22 (``make
-signoff`` on a clean checkout of commit 5ef143b).
+Lines of the sign-off command's reports from the release run r24 (``make
+signoff`` on a clean checkout of commit 5faa64c, release 1.0.1).
 
 Block, whole run::
 
-    PASS  bench        16 of 16 items passed, 86 s
-    PASS  crossings    3 of 3 items passed, 190 s
-    PASS  equiv        6 of 6 items passed, 231 s
-    PASS  coverage     3 of 3 items passed, 233 s
-    PASS  lvs          7 of 7 items passed, 622 s
-    PASS  electrical   13 of 13 items passed, 927 s
-    PASS  slack        42 of 42 items passed, 933 s
-    PASS  mutants      2 of 2 items passed, 957 s
-    PASS  gatesim      24 of 24 items passed, 1020 s
-    PASS  drc          3 of 3 items passed, 1130 s
-    PASS  ir           2 of 2 items passed, 1253 s
-    PASS  routing      6 of 6 items passed, 1580 s
-    PASS  clocks       16 of 16 items passed, 1668 s
+    PASS  bench        16 of 16 items passed, 71 s
+    PASS  crossings    3 of 3 items passed, 142 s
+    PASS  equiv        6 of 6 items passed, 186 s
+    PASS  coverage     3 of 3 items passed, 189 s
+    PASS  lvs          7 of 7 items passed, 453 s
+    PASS  mutants      2 of 2 items passed, 619 s
+    PASS  electrical   13 of 13 items passed, 638 s
+    PASS  slack        42 of 42 items passed, 645 s
+    PASS  gatesim      24 of 24 items passed, 936 s
+    PASS  drc          3 of 3 items passed, 962 s
+    PASS  ir           2 of 2 items passed, 986 s
+    PASS  routing      6 of 6 items passed, 1305 s
+    PASS  clocks       16 of 16 items passed, 1325 s
     PASS  goals        9 of 9 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS hydra_sme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -35,17 +35,27 @@ Block, worst slacks and IR drop::
 
 Pair, whole run::
 
-    OPEN  slack        27 of 36 items passed, 44 s
-    PASS  ir           2 of 2 items passed, 204 s
-    PASS  mutants      2 of 2 items passed, 762 s
-    PASS  lvs          7 of 7 items passed, 1004 s
-    PASS  drc          3 of 3 items passed, 1445 s
+    OPEN  slack        27 of 36 items passed, 33 s
+    PASS  ir           2 of 2 items passed, 178 s
+    PASS  mutants      2 of 2 items passed, 718 s
+    PASS  lvs          7 of 7 items passed, 999 s
+    PASS  drc          3 of 3 items passed, 1456 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  record       15 of 15 items passed, 0 s
     SIGNOFF OPEN hydra_pair (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, goals, faults
 
-Pair, the items open under its ``tool:`` row::
+Pair, the items open under its two ``tool:`` rows, at SS::
 
-    output_setup/func/SS: -0.31487 ns (at least 0), u_east/m_axi_wdata[8] to east_m_axi_wdata[8]; 472 of 554 endpoints miss, by 121.3 ns in all
-    hold/func/SS: -0.32502 ns (at least 0), east_scan_in[7] to u_east/scan_in[7]; 466 of 550 endpoints miss, by 122.8 ns in all
-    hold/shift/SS: -0.32502 ns (at least 0), east_scan_in[7] to u_east/scan_in[7]; 466 of 550 endpoints miss, by 122.8 ns in all
+    output_setup/func/SS: -0.305 ns (at least 0), u_west/m_axi_wdata[8] to west_m_axi_wdata[8]; 472 of 554 endpoints miss, by 118.1 ns in all
+    hold/func/SS: -0.31974 ns (at least 0), west_scan_in[7] to u_west/scan_in[7]; 466 of 550 endpoints miss, by 121.3 ns in all
+    hold/shift/SS: -0.31974 ns (at least 0), west_scan_in[7] to u_west/scan_in[7]; 466 of 550 endpoints miss, by 121.3 ns in all
+
+Pair, the worst reset assertion path at SS, with the block's Liberty view
+(``timing/func/SS/setup.rpt``)::
+
+    core_rst_n (in)                                  0.0125
+    port_buffer_5/Y (BUFx12f_ASAP7_75t_SL)           0.0350
+    u_east/m_axi_rready (hydra_sme)                  0.2920
+    port_buffer_224/Y (BUFx6f_ASAP7_75t_SL)          0.3111
+    east_m_axi_rready (out)                          0.3128
+    max_delay 0.9375, output external delay -0.6094: slack 0.0153

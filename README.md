@@ -11,37 +11,44 @@ times: two abutted instances for each plane of a biplane C-arm.
 
 ![hydra_sme after routing](doc/images/hydra_sme_final.png)
 
-*hydra_sme after routing (release run r22, `make picture-final`): six
+*hydra_sme after routing (run r22, `make picture-final`; release 1.0.1 keeps this layout): six
 line-buffer SRAMs and the two region SRAMs along the north edge, the read
 FIFO on the south edge beside the AXI4 pins, stream pins mirrored on the
 west and east edges, AXI4-Lite, clocks and scan on the north edge.*
 
 ## Status
 
-Release 1.0 is commit 5ef143b (tag `v1.0`). Its release run r22 ran `make
+Release 1.0.1 is commit 5faa64c. Its release run r24 ran `make
 signoff` and `make handoff` from a clean checkout of that commit
-(`runs/release.rst`).
+(`runs/release.rst`). It mends one fault of release 1.0 (commit
+5ef143b): the pair's reset buffers and branches took 100.6 ps of each
+reset bound where the block keeps 70 ps for them, and now take 68.3 ps
+(`runs/sixth_signoff.rst`, `runs/reset_budget.rst`). The block's layout
+is that of release 1.0.
 
 `hydra_sme` is **signed off**. The whole sign-off run ends in
 `SIGNOFF PASS` with 29 checks passed and none open, the outline goals of
 the locked limits and the recorded figures among them, and the project's own checks of the final
 layout pass: clock trees, scan shift through all eight chains, four-state
-reset, utilization and SLVT share, pin match and the Liberty views'
-accuracy. `signoff run signoff/hydra_sme.toml --release` in the same
-checkout also ends in `SIGNOFF PASS` with 29 checks.
+reset, utilization and SLVT share, pin match, the Liberty views' accuracy
+and the reset budget. `signoff run signoff/hydra_sme.toml --release`
+passed on this same layout in release 1.0's run r22 and was not run
+again, since the block's layout did not change.
 
 `hydra_pair` (596.916 x 199.260 um) is **not signed off**. Its whole
 sign-off run ends in `SIGNOFF OPEN` with 28 checks passed and only the
-slack check open, listed in `signoff/pending` as a fault of the command:
-the pair's port budgets count from the clock port instead of the mean
-register arrival (design review DR-13). Flat timing of both instances
-(`make flat-pair`) stands in and passes every endpoint in func and shift
-at SS, TT and FF. `signoff run signoff/hydra_pair.toml --release` cannot
-pass while that row is open.
+slack check open. Its failing items are the output setup items of mode
+func and the input hold items of both modes, at every corner; two rows of
+`signoff/pending` list them as a fault of the command: the pair's port
+budgets count from the clock port instead of the mean register arrival
+(design review DR-13). Every reset assertion item meets its bound in that
+run. Flat timing of both instances (`make flat-pair`) stands in and passes
+every endpoint in func and shift at SS, TT and FF. `signoff run
+signoff/hydra_pair.toml --release` cannot pass while those rows are open.
 
 RTL freeze is declared at commit 1f12639, with a die of 289.818 x 181.980
 um and a core of 287.658 x 179.820 um (implementation plan, Size). The
-figures below come from run r22 unless named.
+figures below come from run r24 unless named.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -56,12 +63,13 @@ figures below come from run r22 unless named.
 | insertion delay, both clocks | at most 350 ps | 276.6 ps core_clk, 284.8 ps lite_clk at SS | `make clock-tree` |
 | clock skew | within 80 ps | 33.5 ps across both clocks at SS | `make clock-tree` |
 | static IR drop in the block | at most 2% per rail | VSS 1.39%, VDD 0.93% | sign-off |
-| static IR drop in the pair | at most 1% per rail | VSS 0.31%, VDD 0.30% | pair sign-off |
+| static IR drop in the pair | at most 1% per rail | VDD 0.29%, VSS 0.22% | pair sign-off |
 | DRC and LVS | no marker beyond a stock block's | 0 markers, LVS clean, both levels | sign-off |
-| Liberty boundary timing against extracted | within 10 ps | 0 of 1,512 boundary paths beyond, worst 5.1 ps | `make liberty-accuracy` |
+| Liberty boundary timing against extracted | within 10 ps | 0 of 1,512 boundary paths beyond, worst 2.4 ps | `make liberty-accuracy` |
 | east pins mirror west pins, pin-order file | same offset, layer, order | 84 of 84 pairs, 649 pins as in the pin-order file | `make pin-match` |
-| pair timing, flat, every endpoint | slack at least 0 | setup +5.3 ps (reset to AXI4 ready), hold +8.0 ps at FF | `make flat-pair` |
-| pair port budgets | from the block's register clock arrival | sign-off: -315 ps output setup, -325 ps input hold at SS, counted from the clock port (tool fault) | pair sign-off |
+| pair timing, flat, every endpoint | slack at least 0 | setup +21.2 ps at SS, hold +8.0 ps at FF | `make flat-pair` |
+| reset assertion, pair's part of the bound | at most the block's share, 70 ps | 68.3 ps at SS (Liberty view); flat slack +29.2 ps, sign-off +15.3 ps | `make reset-budget`, pair sign-off |
+| pair port budgets | from the block's register clock arrival | sign-off: -305 ps output setup, -320 ps input hold at SS, counted from the clock port (tool fault) | pair sign-off |
 | coverage of lines and branches | at least 90% | 99.5% and 99.0% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off mutants |
 | pair mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | pair sign-off |
@@ -70,10 +78,11 @@ The IR figure rests on an assumed bump map (integration notes, Power), and
 every figure that involves the SRAMs is an estimate, since their timing
 views are typical only and their layout is a black box. The cell count
 exceeds the requirements' estimate; the implementation plan's Size section
-and `runs/hypothesis_count.rst` explain why. The reset assertion to the
-AXI4 ready outputs holds +5.3 ps in flat timing of the pair, and reads
--4.1 ps in the pair's sign-off with the block's Liberty view, inside the
-items of its open row (`runs/fifth_signoff.rst`).
+and `runs/hypothesis_count.rst` explain why. The pair's sign-off reads
+its wide reset branches as minimum-width wires, so its +15.3 ps for the
+reset assertion is below the Liberty view's +29.8 ps. Flat figures before
+release 1.0.1 left out the wires on both sides of each instance pin
+(verification document, Flat timing before release 1.0.1).
 
 ## Hand-off views
 
@@ -95,8 +104,8 @@ design, bench, coverage and mutant checks of both levels, a four-state
 reset simulation, synthesis, floorplan and global placement of
 `hydra_sme`, the checks of the placed design and its floorplan,
 equivalence of the placed netlist with the RTL, and the early sign-off of
-both levels. It ends with a line `N passed, N failed` and took 12 minutes on 15 cores
-from a clean clone of commit 5ef143b. `.ci/run` installs what it needs and calls it.
+both levels. It ends with a line `N passed, N failed` and took 10 minutes on 15 cores
+from a clean clone of commit 5faa64c. `.ci/run` installs what it needs and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make final` (GDS and views), `make check-final`
@@ -104,17 +113,18 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 utilization and SLVT share), `make equiv`, `make measure` (utilization and
 SLVT share of the placed block), `make picture-final` (the picture above),
 the pair's `make pair-final`, `make pin-match`, `make liberty-accuracy`
-(flat timing of both instances against the Liberty views) and `make
-flat-pair` (every endpoint of the pair, flat), `make handoff` (the hand-off
-views), and
+(flat timing of both instances against the Liberty views), `make
+flat-pair` (every endpoint of the pair, flat), `make reset-budget` (the
+reset assertion bound split between the levels), `make handoff` (the
+hand-off views), and
 
     make signoff
 
 which rebuilds both levels from a clean checkout to GDS, runs the sign-off
 command on each and the project's own checks, and fails unless every level
-gives `SIGNOFF PASS` and every check passes. The release run took 90
-minutes on 15 cores (run r22) and ended with 7 of 8 steps passed, the
-pair's sign-off being the one that cannot pass while its row is open.
+gives `SIGNOFF PASS` and every check passes. The release run took 81
+minutes on 15 cores (run r24) and ended with 8 of 9 steps passed, the
+pair's sign-off being the one that cannot pass while its rows are open.
 Each stage saves its database under `build/` and is redone only when the
 content of its inputs changes.
 
