@@ -163,7 +163,7 @@ FINAL := $(SME)/final
 clock-tree: $(FINAL)/hydra_sme.def
 	@FLOW_HOME=$(FLOW_HOME) DEF_FILE=$(FINAL)/hydra_sme.def SDC_FILE=$(SME_SDC) SDC_TEST_PINS=free \
 	  SPEF_PATTERN=$(FINAL)/hydra_sme.%s.spef openroad -exit -no_init scripts/clock_tree.tcl > $(FINAL)/clock_tree.log 2>&1; \
-	  status=$$?; grep -E "^(FAIL|slow|typical|fast|clock tree check)" $(FINAL)/clock_tree.log; \
+	  status=$$?; grep -E "^(FAIL|slow|typical|fast|enable|clock tree check)" $(FINAL)/clock_tree.log; \
 	  [ $$status -eq 0 ] && grep -q "^clock tree check: pass" $(FINAL)/clock_tree.log
 
 $(FINAL)/sim/cells.v: scripts/cell_models.py $(CELL_MODELS)
@@ -265,7 +265,7 @@ early-pair: $(PAIR)/synth/hydra_pair.v
 
 # what CI runs of the flow: every check runs once the placement exists, and any failure fails the run
 # function: bench, coverage and mutants by sign-off, the model's own tests, and reset from unknown
-SIM_MODELS := sim/ICGx1_ASAP7_75t_L.sv $(foreach macro,$(MACROS),macros/$(macro).sv)
+SIM_MODELS := sim/ICGx1_ASAP7_75t_L.sv sim/ICGx8DC_ASAP7_75t_L.sv $(foreach macro,$(MACROS),macros/$(macro).sv)
 
 .PHONY: function function-pair model-test reset-xcheck picture
 function:

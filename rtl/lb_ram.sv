@@ -1,5 +1,6 @@
 module lb_ram (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce_in,
   input  logic         we_in,
   input  logic [7:0]   addr_in,
@@ -7,8 +8,18 @@ module lb_ram (
   output logic [127:0] rd_out
 );
 
+  // the macro's clock pin toggles only in the cycles that select it
+  logic macro_clk;
+
+  macro_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (ce_in),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce_in),
     .we_in   (we_in),
     .addr_in (addr_in),

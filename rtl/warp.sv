@@ -414,14 +414,37 @@ module warp
   logic [63:0]         ram_data;
   // verilator lint_on UNUSEDSIGNAL
 
+  // each port's address and write data hold their last value in the cycles that don't select that port
+  logic [6:0]          write_address_held;
+  logic [6:0]          read_address_held;
+  entry_t              request_held;
+  logic [6:0]          ram_waddr;
+  logic [6:0]          ram_raddr;
+  entry_t              ram_wdata;
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      write_address_held <= write_address;
+      request_held <= request;
+    end
+    if (fetch) begin
+      read_address_held <= read_address;
+    end
+  end
+
+  assign ram_waddr = fire ? write_address : write_address_held;
+  assign ram_wdata = fire ? request : request_held;
+  assign ram_raddr = fetch ? read_address : read_address_held;
+
   fifo_ram u_fifo_ram (
     .wclk      (clk),
     .rclk      (clk),
+    .scan_en   (scan_en),
     .wen_in    (fire),
     .ren_in    (fetch),
-    .waddr_in  (write_address),
-    .raddr_in  (read_address),
-    .wdata_in  (64'(request)),
+    .waddr_in  (ram_waddr),
+    .raddr_in  (ram_raddr),
+    .wdata_in  (64'(ram_wdata)),
     .wmask_in  ({64{1'b1}}),
     .rdata_out (ram_data)
   );
