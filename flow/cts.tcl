@@ -19,6 +19,7 @@ set dbu [$block getDbUnitsPerMicron]
 # setup repair takes a port buffer out again on a late path, as on core_rst_n to the AXI4 outputs, so they are kept
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 set core [$block getCoreArea]
+set output_spots {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -32,7 +33,153 @@ foreach bterm [$block getBTerms] {
     if {[string match BUF* [[$inst getMaster] getName]]} {
       set_dont_touch [get_cells [$inst getName]]
       $inst setLocation $x $y
+      # an output's reset gate stands among what it drives where all of that lies within 30 um of the pin, and the
+      # placement's buffers between it and the port buffer go: left where the placer put it, 50 um away, its wire
+      # slowed the reset paths to the AXI4 outputs by the port buffer's edge or by a buffer of its own
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend output_spots [list $x $y]
+        set gate_net [[$inst findITerm A] getNet]
+        set between {}
+        set reach [expr {round(30.0 * $dbu)}]
+        for {set depth 0} {$depth < 4} {incr depth} {
+          set driver ""
+          set near 1
+          set xs [list $x]
+          set ys [list $y]
+          foreach other [$gate_net getITerms] {
+            set load [$other getInst]
+            if {[$other isOutputSignal]} {
+              set driver $other
+            } elseif {$load ne $inst && [$load getName] ni $between} {
+              set box [$load getBBox]
+              if {abs([$box xMin] - $x) + abs([$box yMin] - $y) > $reach} {
+                set near 0
+              }
+              lappend xs [$box xMin]
+              lappend ys [$box yMin]
+            }
+          }
+          if {$driver eq "" || !$near || [llength [$gate_net getBTerms]] != 0} {
+            break
+          }
+          set gate [$driver getInst]
+          set master [[$gate getMaster] getName]
+          if {[regexp {^(AND|NAND|NOR|OR)[0-9]} $master]} {
+            $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+              [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            if {[llength $between]} {
+              remove_buffers $between
+            }
+            break
+          }
+          if {![string match BUF* $master] || ![string match rebuffer* [$gate getName]]} {
+            break
+          }
+          lappend between [$gate getName]
+          set gate_net [[$gate findITerm A] getNet]
+        }
+      }
     }
+  }
+}
+
+# the core reset's port gates, which the synchronizer's first flip-flop drives through buffers and inverters, stand
+# among the output gates beside the AXI4 pins that they drive, and placement's buffers between them go, so that the
+# long wire on the reset paths is one buffered net from the synchronizer: left between the two, they drove those
+# gates over 20 to 50 um of their own
+proc near_outputs {inst spots reach} {
+  set box [$inst getBBox]
+  foreach spot $spots {
+    if {abs([$box xMin] - [lindex $spot 0]) + abs([$box yMin] - [lindex $spot 1]) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+proc output_loads {iterm} {
+  set loads {}
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend loads [$load getInst]
+      }
+    }
+  }
+  return $loads
+}
+set reach [expr {round(30.0 * $dbu)}]
+set port_gate_buffers {}
+foreach sync [$block getInsts] {
+  if {![regexp {^u_core_reset_sync\.clear_q\\?\[1\\?\]} [$sync getName]] || [$sync findITerm QN] eq "NULL"} {
+    continue
+  }
+  set level [output_loads [$sync findITerm QN]]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach gate $level {
+      set master [[$gate getMaster] getName]
+      set output [$gate findITerm Y]
+      if {$output eq "NULL"} {
+        continue
+      }
+      if {[regexp {^(BUF|INV)} $master]} {
+        lappend next {*}[output_loads $output]
+        continue
+      }
+      if {![regexp {^(AND|NAND|NOR|OR)[0-9]} $master]} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      set between {}
+      foreach load [output_loads $output] {
+        set ends [list $load]
+        if {[string match rebuffer* [$load getName]] && [string match BUF* [[$load getMaster] getName]]} {
+          set ends [output_loads [$load findITerm Y]]
+          set all 1
+          foreach end $ends {
+            if {![near_outputs $end $output_spots $reach]} {
+              set all 0
+            }
+          }
+          if {$all} {
+            lappend between [$load getName]
+          } else {
+            set ends {}
+          }
+        }
+        foreach end $ends {
+          if {[near_outputs $end $output_spots $reach]} {
+            set box [$end getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+          }
+        }
+      }
+      if {[llength $xs]} {
+        $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+          [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        foreach name $between {
+          dict set port_gate_buffers $name 1
+        }
+        puts "[$gate getName] ($master), a port gate of [$sync getName], moved among [llength $xs] output gates"
+      }
+    }
+    set level $next
+  }
+}
+if {[dict size $port_gate_buffers]} {
+  remove_buffers [dict keys $port_gate_buffers]
+}
+
+# the core reset synchronizer's port-gate flip-flops stand at the reset pin's buffer, so that the weak port buffer
+# drives no long wire and the path's long wire starts from the synchronizer's buffered output instead
+set reset_pin [[lindex [[$block findBTerm core_rst_n] getBPins] 0] getBBox]
+foreach sync [$block getInsts] {
+  if {[regexp {^u_core_reset_sync\.clear_q} [$sync getName]]} {
+    $sync setLocation [expr {min(max([$reset_pin xCenter], [$core xMin]), [$core xMax] - round(2.0 * $dbu))}] \
+      [expr {[$core yMax] - round(3.0 * $dbu)}]
   }
 }
 detailed_placement
@@ -40,22 +187,43 @@ detailed_placement
 # the platform's clock wire value is three times that of M5, where the trunks run
 set_wire_rc -clock -layer M5
 
-# macro clock pins stay off the tree, or the builder clocks them far ahead of their registers
+# each macro clock pin is driven by its own clock gate and nothing else; the gate stands beside the pin, and
+# its net gets no buffer
+# the gates' clock pins stay off the tree, or the builder clocks the macros far ahead of their registers
 set macro_clock_pins {}
+set macro_gate_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      if {[[$iterm getNet] getName] ne "core_clk"} {
-        error "[$inst getName] is clocked from [[$iterm getNet] getName], not core_clk"
-      }
-      lappend macro_clock_pins $iterm
-      $iterm disconnect
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      continue
     }
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]] || [llength [$net getITerms]] != 2} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate of its own"
+    }
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    if {[[$gate_clock getNet] getName] ne "core_clk"} {
+      error "[$gate getName] is clocked from [[$gate_clock getNet] getName], not core_clk"
+    }
+    set box [$iterm getBBox]
+    $gate setLocation [$box xCenter] [$box yCenter]
+    set_dont_touch [get_nets [$net getName]]
+    lappend macro_clock_pins $iterm
+    lappend macro_gate_pins $gate_clock
+    $gate_clock disconnect
   }
 }
+detailed_placement
 
 # register trees, with the layout program's own options where it has some
 set clock_tree_options {}
@@ -103,7 +271,9 @@ proc tree_nets {block port buffer} {
 # a clock pin off the register tree gets a buffer from the tree net that reaches it nearest the target arrival
 # at the slow corner, then delay cells until it is no earlier than that
 # the wire term only ranks the nets: unrepeated clock wire grows with the square of its length, so the best few are tried
-proc hang_clock_pin {iterm nets target} {
+# where the pin is a clock gate's, the target holds at the pin that the gate drives, given as measured, and the
+# gate's delay is counted in the ranking
+proc hang_clock_pin {iterm nets target {measured ""} {gate_delay 0.0}} {
   global dbu
   set tries 10
   set window 12.0
@@ -112,12 +282,13 @@ proc hang_clock_pin {iterm nets target} {
   set box [$iterm getBBox]
   set pin_x [expr {[$box xCenter] / double($dbu)}]
   set pin_y [expr {[$box yCenter] / double($dbu)}]
-  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set load [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set name [expr {$measured eq "" ? $load : $measured}]
   set ranked {}
   foreach candidate $nets {
     lassign $candidate net arrival x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    set estimate [expr {$arrival + 35.0 + 0.3 * $distance + 0.004 * $distance * $distance}]
+    set estimate [expr {$arrival + 35.0 + $gate_delay + 0.3 * $distance + 0.004 * $distance * $distance}]
     lappend ranked [list [expr {abs($estimate - $target)}] $net $x $y]
   }
   set best ""
@@ -127,7 +298,7 @@ proc hang_clock_pin {iterm nets target} {
       set x [expr {$driver_x + $share * ($pin_x - $driver_x)}]
       set y [expr {$driver_y + $share * ($pin_y - $driver_y)}]
       $iterm connect $net
-      set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name] -location [list $x $y]]
+      set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $load] -location [list $x $y]]
       estimate_parasitics -placement
       set arrival [clock_arrival [get_pins $name] slow]
       remove_buffers [list $buffer]
@@ -142,14 +313,14 @@ proc hang_clock_pin {iterm nets target} {
   }
   lassign $best cost net x y
   $iterm connect $net
-  insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name] -location [list $x $y] \
+  insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $load] -location [list $x $y] \
     -buffer_name clock_tap -net_name clock_tap
   estimate_parasitics -placement
   for {set cells 0} {$cells < 8} {incr cells} {
     if {[clock_arrival [get_pins $name] slow] >= $target - $window} {
       break
     }
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] -location [list $pin_x $pin_y] \
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $load] -location [list $pin_x $pin_y] \
       -buffer_name clock_tap_delay -net_name clock_tap
     estimate_parasitics -placement
   }
@@ -159,15 +330,19 @@ proc hang_clock_pin {iterm nets target} {
 set macro_lead 40.0
 set core_nets [tree_nets $block core_clk $clock_buffer]
 set macro_target [expr {[mean_clock_arrival core_clk slow] - $macro_lead}]
-foreach iterm $macro_clock_pins {
-  hang_clock_pin $iterm $core_nets $macro_target
+set macro_gate_delay 35.0
+foreach iterm $macro_gate_pins pin $macro_clock_pins {
+  hang_clock_pin $iterm $core_nets $macro_target [[$pin getInst] getName]/[[$pin getMTerm] getName] $macro_gate_delay
 }
 set slow_mean [mean_clock_arrival core_clk slow]
 set fast_mean [mean_clock_arrival core_clk fast]
-foreach iterm $macro_clock_pins {
+foreach iterm $macro_clock_pins gate_pin $macro_gate_pins {
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  puts [format "macro clock %-45s slow %6.1f fast %6.1f ps, registers %6.1f and %6.1f" $name \
-    [clock_arrival [get_pins $name] slow] [clock_arrival [get_pins $name] fast] $slow_mean $fast_mean]
+  set gate [[$gate_pin getInst] getName]/CLK
+  puts [format "macro clock %-45s slow %6.1f fast %6.1f ps, registers %6.1f and %6.1f, gate %.1f and %.1f ps" $name \
+    [clock_arrival [get_pins $name] slow] [clock_arrival [get_pins $name] fast] $slow_mean $fast_mean \
+    [expr {[clock_arrival [get_pins $name] slow] - [clock_arrival [get_pins $gate] slow]}] \
+    [expr {[clock_arrival [get_pins $name] fast] - [clock_arrival [get_pins $gate] fast]}]]
 }
 
 # lite_clk waits for core_clk: buffers at its port until the mean arrivals meet at the slow corner

@@ -32,19 +32,52 @@ if {[info exists ::env(SIGNOFF_PARASITICS)] && $::env(SIGNOFF_PARASITICS) ne ""}
 annotate_parasitics $extraction_rules $results/${stage}_before.spef
 report_slack $reports ${stage}_before
 
-# scan shift gets hold cells for misses alone, since the functional pass already keeps a margin at every register
+# the functional pass keeps sign-off's targets of +10 ps setup and +5 ps hold, with the few picoseconds by which
+# sign-off's extraction reads setup worse than the flow's; scan shift has setup to spare, and gets hold cells
+# only where it misses the same hold target
 if {$mode eq "shift"} {
   set setup_margin 0.0
-  set hold_margin 0.0
+  set hold_margin 6.0
 } else {
-  set setup_margin 3.0
-  set hold_margin 3.0
+  set setup_margin 13.0
+  set hold_margin 6.0
 }
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "routed slack in %s mode: setup %.1f ps, hold %.1f ps" $mode $setup $hold]
 
-if {$setup < $setup_margin || $hold < $hold_margin} {
+# the reset synchronizers' clocks are hung ahead of the registers by placement estimates, and a tap near the
+# clock pins can come out later than those estimate it by 15 to 20 ps more than the registers do: a register on
+# a port path may stand 5% of its period from the mean (47 ps on core_clk), so a synchronizer more than 8 ps
+# further ahead than its lead gets delay cells at its clock pins, about 15 ps each at SS
+set sync_lead {core_clk 28.0 lite_clk 50.0}
+set sync_window 8.0
+set sync_cell_delay 15.0
+set sync_delays {}
+if {$mode eq "func"} {
+  set sync_pins {}
+  foreach inst [$block getInsts] {
+    if {[string match *_reset_sync.clear_q* [$inst getName]] && [string match DFF* [[$inst getMaster] getName]]} {
+      dict lappend sync_pins [[[$inst findITerm CLK] getNet] getName] [$inst getName]/CLK
+    }
+  }
+  dict for {net names} $sync_pins {
+    set pin [get_pins [lindex $names 0]]
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {![regexp {\((core_clk|lite_clk) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+      error "no rising clock arrival at [lindex $names 0]"
+    }
+    set lead [expr {[mean_clock_arrival $clock slow] - ($early + $late) / 2}]
+    set cells [expr {round(($lead - [dict get $sync_lead $clock]) / $sync_cell_delay)}]
+    puts [format "reset synchronizer clock %s: %.1f ps ahead of the %s mean, %d delay cells" $net $lead $clock \
+      [expr {$lead > [dict get $sync_lead $clock] + $sync_window ? $cells : 0}]]
+    if {$lead > [dict get $sync_lead $clock] + $sync_window && $cells > 0} {
+      dict set sync_delays $net [list $names $cells]
+    }
+  }
+}
+
+if {$setup < $setup_margin || $hold < $hold_margin || [dict size $sync_delays]} {
   # places, masters and pin counts before the repair, to find the nets to route again
   remove_fillers
   set cells {}
@@ -57,6 +90,16 @@ if {$setup < $setup_margin || $hold < $hold_margin} {
   }
 
   global_route -start_incremental
+  dict for {net delay} $sync_delays {
+    lassign $delay names count
+    set box [[$block findInst [lindex [split [lindex $names 0] /] 0]] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    for {set cell 0} {$cell < $count} {incr cell} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $names] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name sync_clock_delay -net_name sync_clock
+    }
+  }
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

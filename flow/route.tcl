@@ -61,10 +61,12 @@ estimate_parasitics -global_routing
 report_slack $reports global_route
 
 # repair on the global routes, then route the changed nets again
+# the margins cover sign-off's targets of +10 ps setup and +5 ps hold, and the few picoseconds by which sign-off's
+# extraction reads setup worse than the flow's
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 15
+repair_timing -hold -hold_margin 7
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
