@@ -198,15 +198,21 @@ module line_buffer
   for (genvar memory = 0; memory < 4; memory++) begin : g_full_input
     logic [7:0] addr;
     logic we;
+    logic select_clk;
     logic write_clk;
     logic [7:0][PIXEL_W-1:0] pixels;
     logic [127:0] wd;
 
-    always_ff @(posedge clk) begin
-      if (full_ce_next[memory]) begin
-        addr <= full_addr_next;
-        we <= full_we_next[memory];
-      end
+    clock_gate u_select_gate (
+      .clk       (clk),
+      .enable    (full_ce_next[memory]),
+      .scan_en   (scan_en),
+      .gated_clk (select_clk)
+    );
+
+    always_ff @(posedge select_clk) begin
+      addr <= full_addr_next;
+      we <= full_we_next[memory];
     end
 
     clock_gate u_write_gate (
@@ -421,15 +427,21 @@ module line_buffer
   for (genvar memory = 0; memory < 2; memory++) begin : g_half_input
     logic [7:0] addr;
     logic we;
+    logic select_clk;
     logic write_clk;
     logic [7:0][PIXEL_W-1:0] pixels;
     logic [127:0] wd;
 
-    always_ff @(posedge clk) begin
-      if (half_ce_next[memory]) begin
-        addr <= half_addr_next;
-        we <= half_we_next[memory];
-      end
+    clock_gate u_select_gate (
+      .clk       (clk),
+      .enable    (half_ce_next[memory]),
+      .scan_en   (scan_en),
+      .gated_clk (select_clk)
+    );
+
+    always_ff @(posedge select_clk) begin
+      addr <= half_addr_next;
+      we <= half_we_next[memory];
     end
 
     clock_gate u_write_gate (

@@ -166,14 +166,20 @@ module region
   for (genvar macro = 0; macro < 2; macro++) begin : g_acc_input
     logic          we_held;
     logic [7:0]    addr_held;
+    logic          select_clk;
     logic          write_clk;
     logic [255:0]  write_data;
 
-    always_ff @(posedge clk) begin
-      if (ce[macro]) begin
-        we_held <= we_select[macro];
-        addr_held <= addr_select[macro];
-      end
+    clock_gate u_select_gate (
+      .clk       (clk),
+      .enable    (ce[macro]),
+      .scan_en   (scan_en),
+      .gated_clk (select_clk)
+    );
+
+    always_ff @(posedge select_clk) begin
+      we_held <= we_select[macro];
+      addr_held <= addr_select[macro];
     end
 
     assign we[macro] = ce[macro] ? we_select[macro] : we_held;

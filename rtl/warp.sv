@@ -422,14 +422,30 @@ module warp
   logic [6:0]          ram_raddr;
   entry_t              ram_wdata;
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      write_address_held <= write_address;
-      request_held <= request;
-    end
-    if (fetch) begin
-      read_address_held <= read_address;
-    end
+  logic                write_held_clk;
+  logic                read_held_clk;
+
+  clock_gate u_write_held_gate (
+    .clk       (clk),
+    .enable    (fire),
+    .scan_en   (scan_en),
+    .gated_clk (write_held_clk)
+  );
+
+  clock_gate u_read_held_gate (
+    .clk       (clk),
+    .enable    (fetch),
+    .scan_en   (scan_en),
+    .gated_clk (read_held_clk)
+  );
+
+  always_ff @(posedge write_held_clk) begin
+    write_address_held <= write_address;
+    request_held <= request;
+  end
+
+  always_ff @(posedge read_held_clk) begin
+    read_address_held <= read_address;
   end
 
   assign ram_waddr = fire ? write_address : write_address_held;
