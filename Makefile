@@ -163,8 +163,16 @@ FINAL := $(SME)/final
 clock-tree: $(FINAL)/hydra_sme.def
 	@FLOW_HOME=$(FLOW_HOME) DEF_FILE=$(FINAL)/hydra_sme.def SDC_FILE=$(SME_SDC) SDC_TEST_PINS=free \
 	  SPEF_PATTERN=$(FINAL)/hydra_sme.%s.spef openroad -exit -no_init scripts/clock_tree.tcl > $(FINAL)/clock_tree.log 2>&1; \
-	  status=$$?; grep -E "^(FAIL|slow|typical|fast|enable|clock tree check)" $(FINAL)/clock_tree.log; \
+	  status=$$?; grep -E "^(FAIL|slow|typical|fast|clock tree check)" $(FINAL)/clock_tree.log; \
 	  [ $$status -eq 0 ] && grep -q "^clock tree check: pass" $(FINAL)/clock_tree.log
+
+# power by macro (clock pins, other inputs, leakage, select rates) and by standard-cell group, from the block's
+# last whole sign-off run
+.PHONY: macro-power
+macro-power:
+	@$(PYTHON) scripts/macro_power.py build/signoff/hydra_sme signoff/hydra_sme.limits.toml \
+	  $(foreach macro,$(MACROS),$(ASAP7_LIB)/$(macro).lib) > $(SME)/macro_power.rst
+	@cat $(SME)/macro_power.rst
 
 $(FINAL)/sim/cells.v: scripts/cell_models.py $(CELL_MODELS)
 	@mkdir -p $(FINAL)/sim
