@@ -173,13 +173,15 @@ if {[dict size $port_gate_buffers]} {
   remove_buffers [dict keys $port_gate_buffers]
 }
 
-# the core reset synchronizer's port-gate flip-flops stand at the reset pin's buffer, so that the weak port buffer
-# drives no long wire and the path's long wire starts from the synchronizer's buffered output instead
+# the core reset synchronizer's port-gate flip-flops stand just below the reset pin's buffer, so that the weak port
+# buffer drives no long wire and the path's long wire starts from the synchronizer's buffered output instead; 12 um
+# from the edge, their wires stay out of the band along the edge that the abstract keeps, where the pair's reset
+# branches reach the pins
 set reset_pin [[lindex [[$block findBTerm core_rst_n] getBPins] 0] getBBox]
 foreach sync [$block getInsts] {
   if {[regexp {^u_core_reset_sync\.clear_q} [$sync getName]]} {
     $sync setLocation [expr {min(max([$reset_pin xCenter], [$core xMin]), [$core xMax] - round(2.0 * $dbu))}] \
-      [expr {[$core yMax] - round(3.0 * $dbu)}]
+      [expr {[$core yMax] - round(12.0 * $dbu)}]
   }
 }
 detailed_placement
