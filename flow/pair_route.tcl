@@ -62,6 +62,28 @@ report_tns -digits 1 >> $reports/global_route_wns.rpt
 
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
+# a marker that the router leaves takes its nets' wires with it, and those nets are routed again from their guides:
+# the two wide reset branches to u_east's core_rst_n and lite_rst_n pins, 0.43 um apart, left one on M7
+set marked {}
+set drc [open $reports/route_drc.rpt]
+foreach line [split [read $drc] "\n"] {
+  foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+    dict set marked $name 1
+  }
+}
+close $drc
+if {[dict size $marked]} {
+  foreach name [dict keys $marked] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "the router's marker names $name, which has no wire to route again"
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "routing again: [dict keys $marked]"
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+}
+
 # a short wire across the seam, within the two touching pins, gives each abutted net the parasitics that
 # extraction needs
 set seam_layer [[ord::get_db_tech] findLayer $stream_pin_layer]
