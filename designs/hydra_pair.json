@@ -3,6 +3,7 @@
   "files": [
     "rtl/hydra_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/macro_clock_gate.sv",
     "rtl/reset_sync.sv",
     "rtl/stream_port.sv",
     "rtl/lite_slave.sv",
