@@ -186,3 +186,63 @@ Second review
      - Pairs are ranked by their weaker peak; a full table replaces its
        lowest rank, with stated tie rules.
      - ``hydra_tb +test=misses``
+
+Release 1.1 review
+------------------
+
+The change of release 1.1 (plan, section Release 1.1) was reviewed in the
+same way before it was made, from the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-17
+     - New clock gates on register banks would stop the synchronous reset.
+       Every register is cleared by its domain's synchronized reset with
+       the clock running, and a gate enabled only by a bank's load
+       condition gives the bank no edge during reset. With the AXI4 read
+       address slice stalled by arready low, a 16-cycle core reset would
+       leave m_axi_arvalid high, and the manager would return a beat for
+       which the reset FIFO holds no entry. A lite reset alone would leave
+       the core's copy of the lite toggle at 1 after an odd number of
+       accesses, and the core would carry out an access that was never
+       made.
+     - serious
+     - Release 1.1 gates only the macros' clocks, and every register bank
+       keeps its clock as released. The registers added in front of the
+       macros hold only addresses, write enables and write data, have no
+       reset and are loaded only in a cycle that selects their macro; the
+       chip enables that select a macro are reset with the clock running,
+       so no macro is clocked during or after a reset until the logic
+       selects it. A later gate on a bank takes its domain's reset into
+       its enable.
+     - ``hydra_tb +test=reset_core``, ``+test=reset_lite`` and
+       ``+test=reset_both`` (each reset alone in mid-traffic, and both
+       together) in the sign-off's bench, on the RTL, on the synthesized
+       netlist and on the final netlist; the four-state reset simulation
+       of the final netlist (``make reset-xcheck-final``)
+   * - DR-18
+     - A gate followed by a buffer would cost hold slack on every macro
+       input. ICGx1 cannot drive a macro's 25 fF clock pin (about a 325 ps
+       edge at SS, against the macro's 227 ps limit). With a BUFx4 behind
+       it, the gate and buffer add about 88 ps at SS and 47 ps at FF above
+       the point where the macro's branch leaves its registers' branch, so
+       about 9 ps of hold at SS and 5 ps at FF would be lost at 5% OCV on
+       each of the 1,504 macro inputs.
+     - minor
+     - Each gate drives its macro's clock pin directly and nothing else,
+       sized for the pin (ICGx8DC, about 35 ps at SS); the layout places
+       it beside the pin, keeps its net free of buffers, and takes its
+       clock from the tree so that the macro's pin stays about 40 ps ahead
+       of the registers around it. The hold cells on macro inputs are
+       counted again after the tree.
+     - the clock tree check of the final layout (``make clock-tree``:
+       each macro pin's gate delay and arrival against its input
+       registers); the hold cell count by endpoint (``make layout-cells``)
+       beside release 1.0.1's

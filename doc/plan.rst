@@ -33,6 +33,15 @@ skew.
 In scan shift both clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are
 1, and every port has 40% of the period outside the block.
 
+Since release 1.1 each macro clock pin has a clock gate of its own in the
+macro's wrapper (``macro_clock_gate``, an ICGx8DC), enabled by that port's
+chip enable, so that a macro's clock pin toggles only in the cycles that
+select it: the ten pins are the six line buffers, the two region macros and
+the FIFO's write and read ports. The gates pass the clock on ``scan_en`` in
+shift mode, as every other gate does; the macros' contents are not part of
+the scan test. Register banks keep their clocks as released (section
+Release 1.1).
+
 Timing budgets
 --------------
 
@@ -66,6 +75,13 @@ also sit at their pins. Every macro output is registered, and every
 multiply-add is split over two stages, so that the Hessian fits the period
 with SLVT cells on at most 35% of all cells.
 
+A macro clock gate's enable must settle before the gate's own clock edge,
+which comes the gate's delay (about 40 ps at SS) before the macro's clock
+pin. The line buffers' chip enables are registers, decided one cycle
+earlier; the region macros' and the FIFO's are decided in their cycle from
+registers, and their gates' enables are timed as clock-gating checks with
+the rest.
+
 A reset's assertion must reach the valid and ready outputs within one
 period of their clock less the output's budget, counted from the reset
 pin. The block keeps 70 ps of that bound for the level above, whose reset
@@ -82,6 +98,14 @@ of skew. Every macro input needs 50 ps of hold in the kit's model, which
 would take about 4,000 delay cells over the 1,504 macro inputs, so the
 macros' clock pins are taken from the tree about 40 ps ahead of the
 registers around them, and the macro paths' setup slack pays for it.
+
+Since release 1.1 a macro's clock pin is driven directly by its clock gate,
+which stands beside the pin and drives nothing else, so that no buffer adds
+to the clock path that the macro does not share with its input registers.
+The tree builder leaves the gates' clock pins off the tree; each is then
+taken from the tree net that brings the macro's pin nearest 40 ps ahead of
+the registers, counting the gate's delay, and the clock tree check reports
+each pin against the registers that drive its macro's inputs.
 
 Memories
 --------
@@ -102,6 +126,18 @@ are at most 1,024 pixels, 128 words, so two fit in one macro. A region row
 is 128 pixels of 16 bits, eight 256-bit words. The FIFO entry holds one
 read's destination, fractions and beat layout. The macros' area is
 14,294 um2.
+
+Since release 1.1 every macro's address, write enable and write data change
+only in a cycle that selects the macro, and hold their last value
+otherwise. Each line buffer has its own address, write enable and write
+data registers, loaded only for the cycle that selects it; each region
+macro has its own write data register, loaded with the completed word for
+a write to it, and its address and write enable hold their last value
+through a register and a select on its chip enable; the FIFO's addresses
+and write data hold the same way on its write and read enables. A macro's
+read data already hold while it is not selected, so the gated clock changes
+no value that the logic reads, and no macro's contents, read data or
+timing change.
 
 Floorplan
 ---------
@@ -264,3 +300,53 @@ beat a cycle, and the last row's write-back adds about 100. The region is
 therefore written back about 22,500 cycles after the last pixel, against
 the limit of 40,000, for a socket that accepts a request and returns a beat
 every cycle with up to 120 cycles of latency.
+
+Release 1.1: macro clocks and inputs held when idle
+---------------------------------------------------
+
+Release 1.0.1 draws 61.76 mW on the testbench's workload (block sign-off
+power report, run r24). The nine macros take 47.65 mW of it: 17.80 mW is
+the requirements' estimate for IR analysis, which the sign-off adds to each
+macro, and 29.85 mW is their Liberty power, 28.68 mW of which the ten macro
+clock pins draw, since the macros' views charge 1.345 pJ on each edge at a
+clock pin, selected or not. The standard cells draw 14.11 mW. A
+full-resolution line buffer is selected in 2.21% of the workload's time, a
+half-resolution one in 1.10%, a region macro in 2.94% and each FIFO port in
+37.63% (``runs/macro_power_r24.rst``).
+
+========================================= ================================ ====================================
+change                                    where                            effect
+========================================= ================================ ====================================
+each macro clock pin behind a clock gate  the macro wrappers (lb_ram,      a macro's clock pin toggles only in
+of its own, enabled by that port's chip   region_ram, fifo_ram), with the  the cycles that select it
+enable                                    macro_clock_gate wrapper
+address, write enable and write data      the registers that drive each    no input changes while a macro is
+change only in a cycle that selects the   macro's inputs, loaded through   idle
+macro, and hold their last value          clock gates enabled by the same
+otherwise                                 selects
+========================================= ================================ ====================================
+
+Register banks keep their clocks as released. A new gate on a bank would
+have to take its domain's synchronized reset into its enable, since every
+register is cleared synchronously with the clock running (design review
+DR-17); that is left for a later release. The registers added in front of
+the macros hold no reset and no control state.
+
+The contents, read data and cycle of access of every macro stay as they
+are, so nothing changes at the block's ports and the testbench stays as
+released. Each gate drives its macro's clock pin directly and is sized for
+the pin's 25 fF (ICGx8DC, 35 to 46 ps at SS), so that the clock path that
+the macro does not share with its input registers grows by the gate alone
+(DR-18). Its enable settles before its own clock edge: the line buffers'
+enables are registers, and the region's and the FIFO's are timed as
+clock-gating checks.
+
+The targets are the macros' power within the requirements' estimate of
+17.8 mW, the block's power at most half of release 1.0.1's (30.9 mW), the
+standard cells' no higher than release 1.0.1's 14.1 mW, and every other
+requirement and sign-off result of release 1.0.1 kept, with +10 ps of
+setup at SS and +5 ps of hold. The sign-off's macro figure cannot meet the
+first target: the estimate alone is 17.80 mW, and the macros' Liberty
+leakage of 1.16 mW comes on top of it. The block's target falls with it,
+since the standard cells would have to draw at most 9.3 mW. The runs and
+the attempts are in ``runs/seventh_signoff.rst`` and ``runs/release.rst``.

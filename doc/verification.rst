@@ -139,6 +139,20 @@ Each was seen to fail once on a bad input.
        that the block keeps for it; every reset item met flat by 10 ps and
        with the Liberty view; the segments add up to each arrival
      - release 1.0's pair (run r22): its part 100.6 ps, flat slack 3.3 ps
+   * - ``scripts/clock_tree.tcl`` (``make clock-tree``)
+     - insertion at most 350 ps and skew within 80 ps for both clocks, at
+       SS, TT and FF, also with the macro clock pins counted; each macro
+       clock pin driven directly by a clock gate of its own and not later
+       than the earliest register that drives its macro's inputs
+     - release 1.0.1's layout (run r24): all ten macro clock pins driven by
+       tap buffers, with no gate
+   * - ``scripts/macro_power.py`` (``make macro-power``)
+     - power by macro and by standard-cell group from a whole sign-off
+       run; the clock pins' power no more than the macro's internal power;
+       every clock and enable pin with activity; the parts adding up to
+       the sign-off's macro figure
+     - release 1.0.1's run (r24) with the FIFO's write clock taken out of
+       the activity; a report without the figure ``macro_power_mw``
 
 Where each check runs
 ---------------------

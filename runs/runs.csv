@@ -31,3 +31,11 @@ r23-wide-x16f,,route (hydra_pair),8,,,,,,,,0,a BUFx16f for each branch on wide w
 r23,6c46a82,signoff (hydra_pair),8,,,,-305.0,,-319.7,,0,a BUFx12f for each branch on wide wires; pair's part 68.3 ps of 70 ps; reset path +29.2 ps flat and +29.8 ps view and +15.3 ps in the pair's sign-off; flat-pair pass (setup +21.2 ps SS); liberty-accuracy worst 2.4 ps; whole pair run with --record SIGNOFF OPEN on the two tool rows
 r24-release,5faa64c,signoff (make signoff from a clean checkout),8,79743,27609.5,53.4,18.6,0.0,7.9,11,0,release 1.0.1: 8 of 9 steps pass in 81 min; SIGNOFF PASS hydra_sme with 29 checks and the record; check-final pin-match liberty-accuracy (worst 2.4 ps) flat-pair and reset-budget (pair's part 68.3 ps) pass; make handoff passes (13 views); block figures equal r22
 r24-pair,5faa64c,signoff (hydra_pair),8,,,90.2,-305.0,,-319.7,,0,release 1.0.1: SIGNOFF OPEN hydra_pair with 28 checks passed and the record; only the two tool rows are open; every reset item met (+15.3 ps SS); flat timing passes every endpoint (setup +21.2 ps SS; hold +8.0 ps FF)
+r25-first,ade1815,eco (hydra_sme),8,,,,10.4,,4.1,,0,release 1.1 RTL (macro clocks gated and inputs held) with release 1.0.1's repair margins; reset path to the AXI4 outputs +6.7 ps; hold +4.1 ps on AXI4-Lite inputs at FF; ECO did nothing (margins 3 ps); not committed as a flow
+r25-margins,,eco (hydra_sme),8,,,,15.9,,9.1,,0,repair margins 15/7 ps at global route and 13/6 ps in the ECO; reset path still +6.7 ps; not committed
+r25-gates,,eco (hydra_sme),8,,,,15.6,,9.1,,0,output reset gates moved beside the port buffers; reset path +9.2 ps; not committed
+r25-port-gate,,eco (hydra_sme),8,,,,15.4,,9.0,,0,the core reset's port gate moved among the output gates; reset path +3.5 ps (57 um from the reset pin's buffer to the synchronizer); not committed
+r25-sync,57d7143,signoff (hydra_sme),8,,,,12.9,,9.0,,0,synchronizer at the reset pin's buffer and one delay cell on its routed clock; reset path +13.5 ps (flow); whole sign-off with --record SIGNOFF PASS 28 checks; 36.26 mW; standard cells 14.65 mW; record written over by r25
+r25-recover,,power (hydra_sme),8,,,,13.9,,9.2,,,r25-sync with repair_timing -recover_power after the tree; standard cells 14.63 mW; power-only sign-off; not committed
+r25-gated,1906447,power (hydra_sme),8,,,,14.9,,9.1,,,r25-sync with the new input registers behind clock gates; full-rate clock buffers 191 (225 in r25-sync); standard cells 14.15 mW; block 35.77 mW; power-only sign-off
+r25,ce493d4,signoff (hydra_sme),8,85661,28201.9,54.9,17.0,0.0,8.7,,0,release 1.1 layout in the work tree: r25-gated with the synchronizer 12 um from the edge; whole sign-off with --record SIGNOFF PASS 28 checks; 35.96 mW (macros 21.62; standard cells 14.34); IR 1.12% VSS 0.67% VDD; check-final pass (macro pins 30 to 44 ps ahead of their input registers at SS; 106 hold cells on macro inputs); pin-match liberty-accuracy flat-pair (setup +16.1 ps SS; hold +9.0 ps FF) and reset-budget (pair's part 66.8 ps) pass
