@@ -381,6 +381,9 @@ straps, in rows at 25, 75, 125 and 175 um above its south edge, with VDD
 and VSS alternating every 25 um along each row. Each bump is taken as three
 points 4 um apart along its strap, under a 16 um pad. The worst drop of both
 rails lies at the full-resolution line buffer on the west edge (run r24).
+With release 1.1's change (run r25, not yet released) the drop is VSS
+1.12% (7.84 mV) and VDD 0.67% (4.69 mV), worst at a clock buffer beside the
+full-resolution line buffers at (32.3, 133.7) um.
 
 ====== ======================================================
 rail   strap centres with bumps (um from the west edge)
@@ -390,8 +393,34 @@ VSS    48.28, 91.48, 156.28, 199.48, 242.68
 ====== ======================================================
 
 This bump map is an assumption of the block. A chip that feeds the block at
-other places must analyse the drop again. The block draws 61.8 mW, of which
-the SRAM macros draw 47.7 mW (run r24).
+other places must analyse the drop again.
+
+On the testbench's workload at TT the block draws 61.76 mW in release 1.0.1
+(run r24). Release 1.1, built on main and signed off in the work tree's run
+r25 but not yet released, gates each macro's clock pin so that it toggles
+only in the cycles that select it, and draws 35.96 mW:
+
+============================== ============ ============
+part                           1.0.1 (r24)  1.1 (r25)
+============================== ============ ============
+macros, Liberty                29.85 mW     3.82 mW
+macros, requirements' estimate 17.80 mW     17.80 mW
+clock tree                     4.63 mW      4.85 mW
+registers                      6.79 mW      6.82 mW
+logic                          2.69 mW      2.68 mW
+block                          61.76 mW     35.96 mW
+============================== ============ ============
+
+The sign-off adds the requirements' estimates for IR analysis (1.8 mW a
+line buffer, 3.0 mW a region macro, 1.0 mW the FIFO) to each macro's
+Liberty power, so the figures above count the macros' current twice, and
+the IR drop is computed at that power. The macros' power depends on how
+often they are selected: on the workload a full-resolution line buffer is
+selected in 2.2% of the time, a half-resolution one in 1.1%, a region macro
+in 2.9% and each FIFO port in 37.6%; the FIFO's two clock pins draw
+2.16 mW of the macros' 3.82 mW. ``runs/macro_power_r25.rst`` has each
+macro's figures. All macro figures are estimates: the views are typical
+only.
 
 Resets
 ------

@@ -169,9 +169,11 @@ every 5.4 um and M9 straps of 3.2 um every 21.6 um. M8 and M9 carry power
 only, and the supply pins are the M9 straps. The macros are strapped on M5
 across their M4 supply pins, every 2.16 um over the memories and every
 1.08 um over the FIFO, and each macro strap is stacked up to M8 where the
-two cross. The macros draw about three quarters of the block's power,
-because their Liberty views' internal power is counted in addition to the
-estimates below, and the FIFO draws the most for its area. The dense M8
+two cross. The macros drew about three quarters of the block's power in
+release 1.0.1, because their Liberty views' internal power is counted in
+addition to the estimates below; with their clocks gated (release 1.1) they
+draw 60%, nearly all of it the estimates, and the FIFO draws the most for
+its area. The dense M8
 straps and the FIFO's own straps carry that current up to M9 close to where
 it is drawn.
 
@@ -193,9 +195,14 @@ cells, with the buffers that layout adds, come nearest 50,000. The first
 synthesis counted 84,813 cells at 16 hypotheses and 70,433 at 8, so
 ``N_HYP`` is 8.
 
-The synthesized block has 69,943 cells, 17,032 registers and 24,910.8 um2
-of area, of which 14,034.6 um2 are the nine macros (``make unit-size``, run
-r21).
+The synthesized block of release 1.0.1 has 69,943 cells, 17,032 registers
+and 24,910.8 um2 of area, of which 14,034.6 um2 are the nine macros (``make
+unit-size``, run r21); the table below gives it by unit. Release 1.1 adds
+the registers that hold the macros' inputs, 1,296 of them in the line
+buffer, the region and the warp, and their clock gates: 72,623 cells with
+18,287 registers at synthesis and 85,661 placed cells (sign-off of run r25,
+``runs/seventh_signoff.rst``). The tables of this section are release
+1.0.1's.
 Each combinational cell is counted with the unit whose register and macro
 inputs its cone reaches, or the unit with the most of them where it reaches
 several.

@@ -26,4 +26,11 @@ command wrote them with ``--record``, against which later runs are checked. The 
 - ``reset_budget_r22.rst`` and ``reset_budget.rst``: the worst reset assertion path at SS split into
   its segments at both levels, for release 1.0's layout (r22-retimed) and release 1.0.1's (r24), as
   ``make reset-budget`` writes them.
+- ``seventh_signoff.rst``: release 1.1's change (macro clocks gated, macro inputs held), its runs
+  r25-first to r25, the reset path's mend and the power attempts.
+- ``macro_power_r24.rst`` and ``macro_power_r25.rst``: power by macro and by standard-cell group,
+  with each macro port's select rate, before and after release 1.1's change, as ``make
+  macro-power`` writes them.
+- ``macro_clocks_r25.rst``: each macro clock pin against its input registers, and the hold cells
+  by endpoint beside release 1.0.1's.
 - ``signoff_excerpts.rst``: lines of the sign-off reports behind the README.

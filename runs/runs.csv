@@ -39,3 +39,4 @@ r25-sync,57d7143,signoff (hydra_sme),8,,,,12.9,,9.0,,0,synchronizer at the reset
 r25-recover,,power (hydra_sme),8,,,,13.9,,9.2,,,r25-sync with repair_timing -recover_power after the tree; standard cells 14.63 mW; power-only sign-off; not committed
 r25-gated,1906447,power (hydra_sme),8,,,,14.9,,9.1,,,r25-sync with the new input registers behind clock gates; full-rate clock buffers 191 (225 in r25-sync); standard cells 14.15 mW; block 35.77 mW; power-only sign-off
 r25,ce493d4,signoff (hydra_sme),8,85661,28201.9,54.9,17.0,0.0,8.7,,0,release 1.1 layout in the work tree: r25-gated with the synchronizer 12 um from the edge; whole sign-off with --record SIGNOFF PASS 28 checks; 35.96 mW (macros 21.62; standard cells 14.34); IR 1.12% VSS 0.67% VDD; check-final pass (macro pins 30 to 44 ps ahead of their input registers at SS; 106 hold cells on macro inputs); pin-match liberty-accuracy flat-pair (setup +16.1 ps SS; hold +9.0 ps FF) and reset-budget (pair's part 66.8 ps) pass
+r25-pair,ce493d4,signoff (hydra_pair),8,,,,-293.2,,-293.4,,0,pair on r25's block with its router's marked net routed again: SIGNOFF OPEN 27 checks passed (record written); only the two tool rows are open; IR VDD 0.29% VSS 0.22%; mutants 29 of 30 and 20 of 20; make handoff in the work tree: 13 views

@@ -7,6 +7,7 @@ hydra_pair,exceptions,12
 hydra_pair,hold_slack_ns,-0.293375
 hydra_pair,max_delays_ns,12.8125
 hydra_pair,period_ns,0.9375
+hydra_pair,power_mw,72.036
 hydra_pair,setup_slack_ns,-0.293231
 hydra_pair,synth_cells,0
 hydra_pair,timed_endpoints,2216

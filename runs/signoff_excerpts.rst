@@ -1,6 +1,62 @@
 Sign-off excerpts
 =================
 
+Release 1.1's change, work-tree run r25 (``signoff run signoff/hydra_sme.toml --record`` on the
+layout of commit ce493d4). No release run of it has been made.
+
+Block, whole run::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  structure    7 of 7 items passed, 48 s
+    PASS  design       14 of 14 items passed, 49 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        16 of 16 items passed, 78 s
+    PASS  crossings    3 of 3 items passed, 144 s
+    PASS  coverage     3 of 3 items passed, 179 s
+    PASS  equiv        6 of 6 items passed, 180 s
+    PASS  parasitics   3 of 3 items passed, 530 s
+    PASS  electrical   13 of 13 items passed, 530 s
+    PASS  corners      11 of 11 items passed, 532 s
+    PASS  slack        42 of 42 items passed, 535 s
+    PASS  placement    4 of 4 items passed, 550 s
+    PASS  lvs          7 of 7 items passed, 586 s
+    PASS  rtl          7 of 7 items passed, 678 s
+    PASS  mutants      2 of 2 items passed, 749 s
+    PASS  grid         7 of 7 items passed, 807 s
+    PASS  gatesim      24 of 24 items passed, 942 s
+    PASS  macros       15 of 15 items passed, 960 s
+    PASS  drc          3 of 3 items passed, 984 s
+    PASS  power        4 of 4 items passed, 997 s
+    PASS  ir           2 of 2 items passed, 1248 s
+    PASS  exceptions   3 of 3 items passed, 1274 s
+    PASS  constrained  19 of 19 items passed, 1274 s
+    PASS  clocks       16 of 16 items passed, 1274 s
+    PASS  sdc          21 of 21 items passed, 1275 s
+    PASS  routing      6 of 6 items passed, 1411 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hydra_sme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Block, worst slacks, IR drop and power::
+
+    output_setup/func/SS: 0.017043 ns (at least 0), core_rst_n to m_axi_arvalid
+    setup/func/SS: 0.032143 ns (at least 0), u_hessian.u_half.sum_t[0]$_DFFE_PP_/QN to u_hessian.u_half.d_xx[18]$_DFFE_PP_/D
+    hold/func/SS: 0.025368 ns (at least 0), u_axi_port.ar_out_addr[15]$_DFFE_PP_/QN to u_axi_port.ar_out_addr[25]$_DFFE_PP_/SI
+    hold/func/FF: 0.008737 ns (at least 0), u_axi_port.ar_out_addr[5]$_DFFE_PP_/QN to u_axi_port.ar_out_addr[11]$_DFFE_PP_/SI
+    setup/shift/SS: 5.5465 ns (at least 0), s_axil_awvalid to u_csr.u_lite_slave.arready$_DFF_P_/D
+    hold/shift/FF: 0.008737 ns (at least 0), u_axi_port.ar_out_addr[5]$_DFFE_PP_/QN to u_axi_port.ar_out_addr[11]$_DFFE_PP_/SI
+    drop/VDD: 0.67014 % (at most 2), 4.69 mV at clkbuf_6_4__f_core_clk (32.346, 133.65)
+    drop/VSS: 1.12 % (at most 2), 7.84 mV at clkbuf_6_4__f_core_clk (32.346, 133.38)
+    power total: 35.96 mW on the run test=workload, mode func, corner TT
+
+Release 1.0.1
+-------------
+
 Lines of the sign-off command's reports from the release run r24 (``make
 signoff`` on a clean checkout of commit 5faa64c, release 1.0.1).
 

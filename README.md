@@ -11,78 +11,101 @@ times: two abutted instances for each plane of a biplane C-arm.
 
 ![hydra_sme after routing](doc/images/hydra_sme_final.png)
 
-*hydra_sme after routing (run r22, `make picture-final`; release 1.0.1 keeps this layout): six
+*hydra_sme after routing (run r25, `make picture-final`): six
 line-buffer SRAMs and the two region SRAMs along the north edge, the read
 FIFO on the south edge beside the AXI4 pins, stream pins mirrored on the
 west and east edges, AXI4-Lite, clocks and scan on the north edge.*
 
 ## Status
 
-Release 1.0.1 is commit 5faa64c. Its release run r24 ran `make
-signoff` and `make handoff` from a clean checkout of that commit
-(`runs/release.rst`). It mends one fault of release 1.0 (commit
-5ef143b): the pair's reset buffers and branches took 100.6 ps of each
-reset bound where the block keeps 70 ps for them, and now take 68.3 ps
-(`runs/sixth_signoff.rst`, `runs/reset_budget.rst`). The block's layout
-is that of release 1.0.
+Release 1.0.1 is commit 5faa64c, the current release. Its release run r24
+ran `make signoff` and `make handoff` from a clean checkout of that commit
+(`runs/release.rst`).
 
-`hydra_sme` is **signed off**. The whole sign-off run ends in
-`SIGNOFF PASS` with 29 checks passed and none open, the outline goals of
-the locked limits and the recorded figures among them, and the project's own checks of the final
-layout pass: clock trees, scan shift through all eight chains, four-state
-reset, utilization and SLVT share, pin match, the Liberty views' accuracy
-and the reset budget. `signoff run signoff/hydra_sme.toml --release`
-passed on this same layout in release 1.0's run r22 and was not run
-again, since the block's layout did not change.
+Release 1.1, a power recovery, is built on main but **not released**: its
+release run from a clean checkout (`make signoff`, `make handoff`) has not
+been run. Each macro clock pin now has a clock gate of its own, and each
+macro's inputs hold their last value while it is idle (implementation
+plan, Release 1.1). The figures below come from the work tree's run r25
+of commit ce493d4 (`runs/seventh_signoff.rst`) unless named; the
+documents and runs after that commit change no design file.
+
+| power on the workload, TT | release 1.0.1 (run r24) | release 1.1 (run r25) | target |
+|---|---|---|---|
+| block (`power_mw`) | 61.76 mW | 35.96 mW | at most 30.9 mW: **missed** |
+| nine macros (`macro_power_mw`) | 47.65 mW | 21.62 mW | at most 17.8 mW: **missed** |
+| of which the requirements' estimate, added by the sign-off | 17.80 mW | 17.80 mW | |
+| of which the macros' Liberty power | 29.85 mW | 3.82 mW | |
+| standard cells | 14.11 mW | 14.34 mW (best attempt 14.15 mW) | at most 14.11 mW: **missed** |
+
+The sign-off adds the requirements' IR estimates for the macros, 17.8 mW
+in all, to their Liberty power, so the macros' target cannot be met by any
+design and the block's needs standard cells of 9.3 mW; `signoff/pending`
+lists the locked limit as misstating the requirements. Without the
+estimate the block draws 18.16 mW. The standard cells stay 0.23 mW over
+release 1.0.1's after three attempts: the 1,296 registers that hold the
+macros' inputs and the clock tree that reaches them in the macro channels.
+
+`hydra_sme` is **signed off** on run r25. The whole sign-off run ends in
+`SIGNOFF PASS` with 28 checks passed and none open (the record among them
+is written by this run, so it is not compared), and the project's own
+checks of the final layout pass: clock trees with each macro clock pin
+against its input registers, scan shift through all eight chains,
+four-state reset, utilization and SLVT share, pin match, the Liberty views'
+accuracy and the reset budget. `signoff run signoff/hydra_sme.toml
+--release` was not run on this layout: it passed on release 1.0's
+layout (run r22), and release 1.1 has no release run yet.
 
 `hydra_pair` (596.916 x 199.260 um) is **not signed off**. Its whole
-sign-off run ends in `SIGNOFF OPEN` with 28 checks passed and only the
-slack check open. Its failing items are the output setup items of mode
-func and the input hold items of both modes, at every corner; two rows of
-`signoff/pending` list them as a fault of the command: the pair's port
-budgets count from the clock port instead of the mean register arrival
-(design review DR-13). Every reset assertion item meets its bound in that
-run. Flat timing of both instances (`make flat-pair`) stands in and passes
+sign-off run on run r25's layout ends in `SIGNOFF OPEN` with 27 checks
+passed and only the slack check open (the record is written by this run,
+so it is not compared). Its
+failing items are the output setup items of mode func and the input hold
+items of both modes, at every corner; two rows of `signoff/pending` list
+them as a fault of the command: the pair's port budgets count from the
+clock port instead of the mean register arrival (design review DR-13).
+Flat timing of both instances (`make flat-pair`) stands in and passes
 every endpoint in func and shift at SS, TT and FF. `signoff run
 signoff/hydra_pair.toml --release` cannot pass while those rows are open.
 
 RTL freeze is declared at commit 1f12639, with a die of 289.818 x 181.980
-um and a core of 287.658 x 179.820 um (implementation plan, Size). The
-figures below come from run r24 unless named.
+um and a core of 287.658 x 179.820 um (implementation plan, Size); release
+1.1 is the one RTL change after freeze, for the reason of the block's
+sign-off power report.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | pixel rate | at least 266.6 Mpixel/s | 266.67 Mpixel/s | sign-off bench, workload run |
 | stream pass-through | at most 4 cycles | 3 cycles | sign-off bench |
 | region write-back after last pixel | at most 40,000 cycles | 18,858 cycles | sign-off bench |
-| setup at SS, 937.5 ps, 28 ps uncertainty, 5% OCV | slack at least 0 | +18.6 ps | sign-off |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +7.9 ps, worst of both corners and modes | sign-off |
-| SLVT share | at most 35% of cells | 19.5% final | `make check-final` |
-| starting utilization | 53% | 53.4% final | `make check-final` |
-| placed cells | about 50,000 (plan corrected to about 80,000, implementation plan, Size) | 79,743 final (N_HYP = 8) | `make check-final` |
-| insertion delay, both clocks | at most 350 ps | 276.6 ps core_clk, 284.8 ps lite_clk at SS | `make clock-tree` |
-| clock skew | within 80 ps | 33.5 ps across both clocks at SS | `make clock-tree` |
-| static IR drop in the block | at most 2% per rail | VSS 1.39%, VDD 0.93% | sign-off |
+| setup at SS, 937.5 ps, 28 ps uncertainty, 5% OCV | release 1.1: at least +10 ps | +17.0 ps, both modes | sign-off |
+| hold at SS, TT and FF, 8 ps uncertainty | release 1.1: at least +5 ps | +8.7 ps at FF, worst of all corners and both modes | sign-off |
+| SLVT share | at most 35% of cells | 19.7% final | `make check-final` |
+| starting utilization | 53% | 54.9% final | `make check-final` |
+| placed cells | about 50,000 (plan corrected to about 80,000, implementation plan, Size) | 85,661 final (N_HYP = 8) | sign-off placement |
+| insertion delay, both clocks | at most 350 ps | 274.2 ps core_clk, 276.6 ps lite_clk at SS (276.6 ps with the macro pins counted) | `make clock-tree` |
+| clock skew | within 80 ps | 30.3 ps across both clocks at SS; 67.6 ps with the macro pins, which stand 30 to 44 ps ahead of their input registers | `make clock-tree` |
+| static IR drop in the block | at most 2% per rail | VSS 1.12%, VDD 0.67% | sign-off |
 | static IR drop in the pair | at most 1% per rail | VDD 0.29%, VSS 0.22% | pair sign-off |
 | DRC and LVS | no marker beyond a stock block's | 0 markers, LVS clean, both levels | sign-off |
-| Liberty boundary timing against extracted | within 10 ps | 0 of 1,512 boundary paths beyond, worst 2.4 ps | `make liberty-accuracy` |
+| Liberty boundary timing against extracted | within 10 ps | 0 of 1,512 boundary paths beyond | `make liberty-accuracy` |
 | east pins mirror west pins, pin-order file | same offset, layer, order | 84 of 84 pairs, 649 pins as in the pin-order file | `make pin-match` |
-| pair timing, flat, every endpoint | slack at least 0 | setup +21.2 ps at SS, hold +8.0 ps at FF | `make flat-pair` |
-| reset assertion, pair's part of the bound | at most the block's share, 70 ps | 68.3 ps at SS (Liberty view); flat slack +29.2 ps, sign-off +15.3 ps | `make reset-budget`, pair sign-off |
-| pair port budgets | from the block's register clock arrival | sign-off: -305 ps output setup, -320 ps input hold at SS, counted from the clock port (tool fault) | pair sign-off |
+| pair timing, flat, every endpoint | slack at least 0 | setup +16.1 ps at SS, hold +9.0 ps at FF | `make flat-pair` |
+| reset assertion, pair's part of the bound | at most the block's share, 70 ps | 66.8 ps at SS (Liberty view); flat slack +25.5 ps | `make reset-budget` |
+| pair port budgets | from the block's register clock arrival | sign-off: -293 ps output setup, -293 ps input hold at SS, counted from the clock port (tool fault) | pair sign-off |
 | coverage of lines and branches | at least 90% | 99.5% and 99.0% | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off mutants |
-| pair mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | pair sign-off |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | sign-off mutants |
+| pair mutants caught | 85% of 30, 70% of 20 | 29 of 30 (one more proved equivalent), 20 of 20 | pair sign-off |
 
 The IR figure rests on an assumed bump map (integration notes, Power), and
 every figure that involves the SRAMs is an estimate, since their timing
 views are typical only and their layout is a black box. The cell count
 exceeds the requirements' estimate; the implementation plan's Size section
 and `runs/hypothesis_count.rst` explain why. The pair's sign-off reads
-its wide reset branches as minimum-width wires, so its +15.3 ps for the
-reset assertion is below the Liberty view's +29.8 ps. Flat figures before
-release 1.0.1 left out the wires on both sides of each instance pin
-(verification document, Flat timing before release 1.0.1).
+its wide reset branches as minimum-width wires, so its reset figure is
+below the Liberty view's. Flat figures before release 1.0.1 left out the
+wires on both sides of each instance pin (verification document, Flat
+timing before release 1.0.1).
 
 ## Hand-off views
 
@@ -104,8 +127,8 @@ design, bench, coverage and mutant checks of both levels, a four-state
 reset simulation, synthesis, floorplan and global placement of
 `hydra_sme`, the checks of the placed design and its floorplan,
 equivalence of the placed netlist with the RTL, and the early sign-off of
-both levels. It ends with a line `N passed, N failed` and took 10 minutes on 15 cores
-from a clean clone of commit 5faa64c. `.ci/run` installs what it needs and calls it.
+both levels. It ends with a line `N passed, N failed` and took 11 minutes on 15 cores
+from a clean clone of commit 9574137. `.ci/run` installs what it needs and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make final` (GDS and views), `make check-final`
@@ -115,8 +138,9 @@ SLVT share of the placed block), `make picture-final` (the picture above),
 the pair's `make pair-final`, `make pin-match`, `make liberty-accuracy`
 (flat timing of both instances against the Liberty views), `make
 flat-pair` (every endpoint of the pair, flat), `make reset-budget` (the
-reset assertion bound split between the levels), `make handoff` (the
-hand-off views), and
+reset assertion bound split between the levels), `make macro-power`
+(power by macro and by standard-cell group from the block's last whole
+sign-off run), `make handoff` (the hand-off views), and
 
     make signoff
 
@@ -140,7 +164,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 |---|---|
 | `doc/` | the specification, the interface specification, the implementation plan, the integration notes and the design review |
 | `rtl/` | the SystemVerilog RTL of `hydra_sme` and `hydra_pair`, one module per file |
-| `macros/`, `sim/` | simulation models of the three SRAM macros and of the clock-gate cell |
+| `macros/`, `sim/` | simulation models of the three SRAM macros and of the two clock-gate cells |
 | `model/` | the bit-exact reference model, its scene builder and its unit tests |
 | `tb/`, `tests/` | the testbenches, the frame-store model, and the case generator with its generated cases |
 | `constraints/` | SDC for both levels, modes func and shift |
