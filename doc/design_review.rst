@@ -227,7 +227,7 @@ same way before it was made, from the requirements and the plan.
        together) in the sign-off's bench, on the RTL, on the synthesized
        netlist and on the final netlist; the four-state reset simulation
        of the final netlist (``make reset-xcheck-final``); all pass in
-       run r25
+       run r25 and in the release run r26
    * - DR-18
      - A gate followed by a buffer would cost hold slack on every macro
        input. ICGx1 cannot drive a macro's 25 fF clock pin (about a 325 ps
@@ -246,6 +246,6 @@ same way before it was made, from the requirements and the plan.
      - the clock tree check of the final layout (``make clock-tree``:
        each macro pin's gate delay and arrival against its input
        registers); the hold cell count by endpoint (``make layout-cells``)
-       beside release 1.0.1's: run r25, each pin 30 to 44 ps ahead at SS,
-       106 hold cells on macro inputs against 184
+       beside release 1.0.1's: runs r25 and r26 (release), each pin 30 to
+       44 ps ahead at SS, 106 hold cells on macro inputs against 184
        (``runs/macro_clocks_r25.rst``)

@@ -7,8 +7,8 @@ biplane C-arm. The two instances of a plane are abutted east to west as in
 through it into the east instance and leaves the east instance unchanged,
 and the west instance tells the east one which stent it has taken. The
 block measures 289.818 x 181.980 um and is signed off on the release run
-r24 (release 1.0.1). This
-document gives what the chip must provide and what it may rely on. Ports
+r26 of release 1.1 (commit c5a22d5), the current release. This document
+gives what the chip must provide and what it may rely on. Ports
 and registers are defined in the HYDRA-SME interface specification, and
 the function in the HYDRA-SME specification.
 
@@ -36,27 +36,27 @@ in the folder is committed.
    * - ``hydra_sme.gds``
      - layout merged with the kit's cells, with empty SRAM cells
      - ``make final``
-     - block and pair sign-off, run r24
+     - block and pair sign-off, run r26
    * - ``hydra_sme.lef``
      - abstract with outline, pins, M9 supply straps and obstructions
      - ``make final``
-     - ``make pin-match`` and the pair's routing, run r24
+     - ``make pin-match`` and the pair's routing, run r26
    * - ``hydra_sme_slow.lib``, ``hydra_sme_typical.lib``,
        ``hydra_sme_fast.lib``
      - timing models at SS, TT and FF, functional mode
      - ``make final``
-     - ``make liberty-accuracy``, run r24
+     - ``make liberty-accuracy``, run r26
    * - ``hydra_sme.v``
      - final netlist
      - ``make final``
      - ``make check-final`` (scan shift, reset from an unknown state),
-       run r24
+       run r26
    * - ``hydra_sme.slow.spef``, ``hydra_sme.typical.spef``,
        ``hydra_sme.fast.spef``
      - extracted parasitics
      - ``make final``
      - flat timing in ``make liberty-accuracy`` and ``make flat-pair``,
-       run r24
+       run r26
    * - ``hydra_sme_func.sdc``, ``hydra_sme_shift.sdc``
      - standalone constraints, one file for each mode
      - ``make handoff``
@@ -68,7 +68,7 @@ in the folder is committed.
    * - ``hydra_sme.scan_chains``
      - scan chain order
      - ``make final``
-     - ``make check-final`` (scan shift), run r24
+     - ``make check-final`` (scan shift), run r26
    * - ``MANIFEST``
      - size, SHA-256 and origin of every file above
      - ``make handoff``
@@ -144,23 +144,23 @@ three.
      - off the mean
    * - func
      - core_clk
-     - ``u_peak_list.g_centroid[4].point[19]$_DFF_P_/CLK``
+     - ``u_peak_list.g_entry[8].peak[47]$_DFF_P_/CLK``
      - at most 0.1 ps
    * - func
      - lite_clk
-     - ``u_csr.u_lite_slave.s_axil_rdata[30]$_DFF_P_/CLK``
-     - at most 0.9 ps
+     - ``u_csr.u_lite_slave.s_axil_rdata[8]$_DFF_P_/CLK``
+     - at most 0.8 ps
    * - shift
      - core_clk
-     - ``u_stream_port.m_side_tdata[1]$_DFF_P_/CLK``
+     - ``u_tracker.g_lane[4].u_lane.dlen[5]$_DFF_P_/CLK``
      - at most 0.1 ps
    * - shift
      - lite_clk
      - ``u_lite_reset_sync.domain_q[0]$_DFF_P_/CLK``
-     - at most 4.3 ps
+     - at most 4.0 ps
 
 ``make handoff`` prints each register with its arrival and the mean at every
-corner (run r24).
+corner (run r26).
 
 The files belong with the final netlist and its parasitics. They set
 propagated clocks, the driving cell ``BUFx2_ASAP7_75t_L`` on every input
@@ -186,24 +186,24 @@ Checks of the views
      - every boundary slack of two abutted instances with the Liberty
        views within 10 ps of flat timing with the final netlist and SPEF,
        at SS, TT and FF
-     - 0 of 1,512 boundary slacks beyond, worst 2.4 ps (run r24)
+     - 0 of 1,512 boundary slacks beyond, worst 0.96 ps (run r26)
    * - ``make pin-match``
      - the pin-order file against the abstract, and every east stream and
        sideband pin against its west twin
      - 649 signal pins and 84 pin pairs, no fault (``make pin-match``)
    * - block sign-off
      - the whole sign-off run of ``hydra_sme``
-     - ``SIGNOFF PASS``, 29 checks (run r24)
+     - ``SIGNOFF PASS``, 29 checks (run r26)
    * - pair sign-off
      - the whole sign-off run of ``hydra_pair`` on the block's abstract,
        Liberty views and GDS
-     - ``SIGNOFF OPEN`` with 28 checks passed. The pair's port budgets are
-       open (design review, DR-13), and flat timing stands in
-       (``make flat-pair``, every endpoint passes, run r24)
+     - ``SIGNOFF OPEN`` with 28 checks passed (run r26). The pair's port
+       budgets are open (design review, DR-13), and flat timing stands in
+       (``make flat-pair``, every endpoint passes, run r26)
    * - ``make check-final``
      - clock trees, scan shift through all eight chains and reset from an
        unknown state on the final netlist
-     - pass (run r24)
+     - pass (run r26)
 
 Each result names the run on which the check passed, or the target that
 prints it for the views in the folder. A rebuilt layout must pass the
@@ -265,21 +265,29 @@ layout whose views ``make handoff`` packs.
 corner  clock    mean (ps)  insertion   skew (ps) registers
                             (ps)
 ======= ======== ========== =========== ========= =================
-SS      core_clk 240.9      276.6       24.9      16,922
-SS      lite_clk 263.1      284.8       3.3       104
-TT      core_clk 184.7      211.4       21.4      16,922
-TT      lite_clk 203.6      219.9       4.5       104
-FF      core_clk 155.0      178.0       20.0      16,922
-FF      lite_clk 172.5      187.3       5.9       104
+SS      core_clk 240.0      274.2       26.4      18,177
+SS      lite_clk 255.4      276.6       2.5       104
+TT      core_clk 185.8      210.4       18.0      18,177
+TT      lite_clk 197.3      212.6       3.2       104
+FF      core_clk 157.0      178.9       16.7      18,177
+FF      lite_clk 167.1      180.9       4.6       104
 ======= ======== ========== =========== ========= =================
 
-The skew across both clocks is 33.5 ps at SS, 30.8 ps at TT and 30.7 ps at
-FF, and lite_clk's mean lies 22.3, 18.9 and 17.5 ps after core_clk's (``make
-clock-tree``, run r24). The limits are 350 ps of insertion and 80 ps of skew. The
-SRAM macros and the six flip-flops of the reset synchronizers that clear
-at once are clocked ahead of the registers on purpose. The synchronizers
-lie 30 to 32 ps (core_clk) and 49 ps (lite_clk) before the mean at SS and are
-not in the table.
+The skew across both clocks is 30.3 ps at SS, 21.6 ps at TT and 19.7 ps at
+FF, and lite_clk's mean lies 15.4, 11.5 and 10.1 ps after core_clk's (``make
+clock-tree``, run r26). The limits are 350 ps of insertion and 80 ps of
+skew.
+
+Each SRAM macro clock pin is driven by a clock gate of its own
+(``ICGx8DC_ASAP7_75t_L``), which the select of that macro port enables. On
+purpose, each pin is clocked ahead of the registers that drive the macro's
+inputs. At SS the gates take 35.4 to 41.2 ps, and each pin arrives 30.0 to
+44.1 ps before the earliest of its input registers. With the macro pins
+counted, the insertion of both clocks is 276.6, 212.6 and 180.9 ps and
+their skew 67.6, 52.7 and 47.2 ps at SS, TT and FF (``make clock-tree``, run
+r26). The six flip-flops of the reset synchronizers that clear at once are
+also clocked ahead on purpose. They lie 21 to 22 ps (core_clk) and 47 ps
+(lite_clk) before the mean at SS and are not in the table.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -372,18 +380,17 @@ The static IR-drop limit of 3% per rail is shared out between the levels:
 ====================== ======= =============================================
 grid                   limit   measured
 ====================== ======= =============================================
-block, below the bumps 2%      VSS 1.39% (9.76 mV), VDD 0.93% (6.48 mV), run r24
-level above            1%      VDD 0.29% (2.00 mV), VSS 0.22%, ``hydra_pair``, run r24
+block, below the bumps 2%      VSS 1.12% (7.84 mV), VDD 0.67% (4.69 mV), run r26
+level above            1%      VDD 0.29% (2.01 mV), VSS 0.22%, ``hydra_pair``, run r26
 ====================== ======= =============================================
 
 The block's drop was computed with the supply fed at bumps on its M9
 straps, in rows at 25, 75, 125 and 175 um above its south edge, with VDD
 and VSS alternating every 25 um along each row. Each bump is taken as three
 points 4 um apart along its strap, under a 16 um pad. The worst drop of both
-rails lies at the full-resolution line buffer on the west edge (run r24).
-With release 1.1's change (run r25, not yet released) the drop is VSS
-1.12% (7.84 mV) and VDD 0.67% (4.69 mV), worst at a clock buffer beside the
-full-resolution line buffers at (32.3, 133.7) um.
+rails lies at a core_clk buffer beside the full-resolution line buffers on
+the west side, at (32.3, 133.7) um for VDD and (32.3, 133.4) um for VSS
+(run r26).
 
 ====== ======================================================
 rail   strap centres with bumps (um from the west edge)
@@ -395,19 +402,20 @@ VSS    48.28, 91.48, 156.28, 199.48, 242.68
 This bump map is an assumption of the block. A chip that feeds the block at
 other places must analyse the drop again.
 
-On the testbench's workload at TT the block draws 61.76 mW in release 1.0.1
-(run r24). Release 1.1, built on main and signed off in the work tree's run
-r25 but not yet released, gates each macro's clock pin so that it toggles
-only in the cycles that select it, and draws 35.96 mW:
+On the testbench's workload at TT the block draws 35.96 mW in release 1.1
+(run r26), against 61.76 mW in release 1.0.1 (run r24). In release 1.1 each
+macro clock pin toggles only in the cycles that select its port, and each
+macro's address, write enable and write data hold their last value while
+the macro is idle:
 
 ============================== ============ ============
-part                           1.0.1 (r24)  1.1 (r25)
+part                           1.0.1 (r24)  1.1 (r26)
 ============================== ============ ============
 macros, Liberty                29.85 mW     3.82 mW
 macros, requirements' estimate 17.80 mW     17.80 mW
 clock tree                     4.63 mW      4.85 mW
 registers                      6.79 mW      6.82 mW
-logic                          2.69 mW      2.68 mW
+logic                          2.69 mW      2.67 mW
 block                          61.76 mW     35.96 mW
 ============================== ============ ============
 
@@ -418,9 +426,10 @@ the IR drop is computed at that power. The macros' power depends on how
 often they are selected: on the workload a full-resolution line buffer is
 selected in 2.2% of the time, a half-resolution one in 1.1%, a region macro
 in 2.9% and each FIFO port in 37.6%; the FIFO's two clock pins draw
-2.16 mW of the macros' 3.82 mW. ``runs/macro_power_r25.rst`` has each
-macro's figures. All macro figures are estimates: the views are typical
-only.
+2.16 mW of the macros' 3.82 mW (run r26). ``make macro-power`` prints each
+macro's figures, and ``runs/macro_power_r25.rst`` records them for run r25,
+whose layout release 1.1 keeps. All macro figures are estimates: the views
+are typical only.
 
 Resets
 ------
@@ -461,25 +470,25 @@ the first rising edge that comes at least this bound after it.
 The block's constraints keep 70 ps of each reset bound for the level
 above, and time the rest from the block's reset pin, with a
 BUFx2_ASAP7_75t_L driving the pin and 5 fF on each output. The block
-meets it with 18.6 ps to spare at SS (its sign-off, run r24). The share covers the
-level above's part of the path: from its reset port to the block's pin,
-and from the block's output pin to its own output port.
+meets it with 17.0 ps to spare at SS (its sign-off, run r26). The share
+covers the level above's part of the path: from its reset port to the
+block's pin, and from the block's output pin to its own output port.
 
 In the pair each reset port drives one BUFx12f for each instance, beside
 the port, and each branch runs 145 um to the instance pin on wide wires
 (0.16 um on M6 and M7, 0.12 um on M4 and M5). Every output leaves through
 a BUFx6f. With the block's Liberty view at SS, the pair's part of the
-worst path takes 68.3 ps of the 70 ps: 47.4 ps to the instance pin and
-20.9 ps from the instance's output pin to the port (``make
-reset-budget``, ``runs/reset_budget.rst``, run r24). Inside the pair the
-block's path takes 5.6 ps more than alone at its first buffer, on the
-slower edge of the branch, and 8.8 ps less at its output buffer, which
-drives the pair's buffer instead of 5 fF. Flat timing meets the bound by
-29.2 ps at SS (``make flat-pair``), and the pair's sign-off reads it at
-+15.3 ps with the block's Liberty view. That sign-off figure is low,
-since its extraction takes the wide branches for minimum-width wires
-(2.0 kOhm against 0.56 kOhm). ``lite_rst_n`` and the AXI4-Lite ready
-outputs are bounded by a lite_clk period and meet it by more than 600 ps.
+worst path takes 66.8 ps of the 70 ps: 45.9 ps to the instance pin and
+20.8 ps from the instance's output pin to the port (``make reset-budget``,
+``runs/reset_budget_r26.rst``, run r26). Inside the pair the block's path
+takes 7.2 ps more than alone at its first buffer, on the slower edge of the branch, and
+8.7 ps less at its output buffer, which drives the pair's buffer instead of
+5 fF. Flat timing meets the bound by 25.5 ps at SS (``make flat-pair``, run
+r26), and the pair's sign-off reads it at +16.6 ps with the block's Liberty
+view (run r26). That sign-off figure is low, since its extraction takes the
+wide branches for minimum-width wires (2.0 kOhm against 0.5 kOhm for each
+branch in run r26). ``lite_rst_n`` and the AXI4-Lite ready outputs are
+bounded by a lite_clk period and meet it by more than 600 ps.
 
 The pair's constraints count the bound from the pair's reset ports and
 keep no share for the chip. The chip's reset distribution must therefore
@@ -490,7 +499,7 @@ meet two conditions at each pair's ``core_rst_n`` port:
   the port buffers were timed on that edge.
 - The fall reaches the port no later than it reaches the AXI4 slaves that
   share ARESETn, the frame-store socket among them, or later by at most
-  the pair's margin of 15.3 ps at SS. The bound counts from the pair's
+  the pair's margin of 16.6 ps at SS. The bound counts from the pair's
   port, while a slave holds its own interface in reset from the moment
   the fall reaches it, so every picosecond that the pair's port lags
   comes off that margin.
@@ -510,18 +519,18 @@ Scan
 Every flip-flop but the ten of the reset synchronizers lies on one of eight
 chains. The lengths are those of ``hydra_sme.scan_chains`` as written by
 ``make final``. ``make check-final`` shifted through all eight chains on
-run r24.
+run r26.
 
 ======== ======== ======== ==========
 chain    clock    length   inversions
 ======== ======== ======== ==========
-0        core_clk 2,417    2,417
-1        core_clk 2,417    2,417
-2        core_clk 2,417    2,418
-3        core_clk 2,417    2,417
-4        core_clk 2,417    2,417
-5        core_clk 2,417    2,417
-6        core_clk 2,418    2,418
+0        core_clk 2,596    2,596
+1        core_clk 2,596    2,596
+2        core_clk 2,597    2,597
+3        core_clk 2,596    2,597
+4        core_clk 2,597    2,597
+5        core_clk 2,596    2,596
+6        core_clk 2,597    2,598
 7        lite_clk 102      102
 ======== ======== ======== ==========
 
@@ -600,7 +609,7 @@ figure                                          value             source
 socket's share of the period, each way          65%, 609 ps       constraints, func
 read latency covered                            120 cycles        HYDRA-SME specification
 write-back after a frame's last pixel, limit    40,000 cycles     HYDRA-SME specification
-write-back after a frame's last pixel, measured 18,858 cycles     sign-off bench, run r24
+write-back after a frame's last pixel, measured 18,858 cycles     sign-off bench, run r26
 =============================================== ================= ======================
 
 The limit of 40,000 cycles holds for a socket that accepts a request and

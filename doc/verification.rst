@@ -40,14 +40,14 @@ registers       reset values, strobes, W1C, SLVERR, channel orders, settings
                 written in mid-frame
 =============== ==============================================================
 
-The sign-off command's function checks pass in run r25 (release 1.1's
-change, work tree at commit ce493d4): all twelve runs, 99.5% of lines and
-99.0% of branches covered, and 30 of 30 mutants caught over all modules and
+The sign-off command's function checks pass in release 1.1's release run
+r26 (commit c5a22d5), as in the work tree's run r25: all twelve runs,
+99.5% of lines and 99.0% of branches covered, and 30 of 30 mutants caught over all modules and
 19 of 20 in control logic; they passed in the release run r22 (commit
 5ef143b) with 29 of 30 and 19 of 20. The control survivor cannot change an
 output: the back-end sequencer's ``warp_start`` without a reset differs only
 in the first cycle of reset, whose readers are reset by the same signal. In
-run r25 the mutant check set aside 24 mutants by its rule that each changes
+runs r25 and r26 the mutant check set aside 24 mutants by its rule that each changes
 only a RAM's idle pins, unused reads or the order of words, or scan mode,
 and drew others in their place; mutants of release 1.1's holding logic,
 which change only what a macro sees while it is not selected, are of that

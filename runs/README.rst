@@ -20,12 +20,13 @@ command wrote them with ``--record``, against which later runs are checked. The 
   pair (r16, r17).
 - ``fifth_signoff.rst``: the reset bound shared between the levels, and the sign-off of both levels on
   it (r18 to r21).
-- ``release.rst``: the release runs of release 1.0 (r22) and release 1.0.1 (r24).
+- ``release.rst``: the release runs of release 1.0 (r22), release 1.0.1 (r24) and release 1.1 (r26),
+  with release 1.1's figures beside release 1.0.1's.
 - ``sixth_signoff.rst``: the pair's reset branches brought within the block's share, and flat timing
   with the parasitics joined at the instance pins (r22-retimed, r23).
-- ``reset_budget_r22.rst`` and ``reset_budget.rst``: the worst reset assertion path at SS split into
-  its segments at both levels, for release 1.0's layout (r22-retimed) and release 1.0.1's (r24), as
-  ``make reset-budget`` writes them.
+- ``reset_budget_r22.rst``, ``reset_budget.rst`` and ``reset_budget_r26.rst``: the worst reset assertion path at SS split into
+  its segments at both levels, for release 1.0's layout (r22-retimed), release 1.0.1's (r24) and
+  release 1.1's (r26), as ``make reset-budget`` writes them.
 - ``seventh_signoff.rst``: release 1.1's change (macro clocks gated, macro inputs held), its runs
   r25-first to r25, the reset path's mend and the power attempts.
 - ``macro_power_r24.rst`` and ``macro_power_r25.rst``: power by macro and by standard-cell group,

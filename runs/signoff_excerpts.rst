@@ -1,8 +1,68 @@
 Sign-off excerpts
 =================
 
-Release 1.1's change, work-tree run r25 (``signoff run signoff/hydra_sme.toml --record`` on the
-layout of commit ce493d4). No release run of it has been made.
+Release 1.1
+-----------
+
+Lines of the sign-off command's reports from the release run r26 (commit
+c5a22d5, release 1.1). The block's whole run is the one of ``signoff run
+signoff/hydra_sme.toml --release``; its figures and verdict are those of the
+block's run in ``make signoff``.
+
+Block, whole run with ``--release``::
+
+    PASS  bench        16 of 16 items passed, 83 s
+    PASS  crossings    3 of 3 items passed, 156 s
+    PASS  equiv        6 of 6 items passed, 207 s
+    PASS  coverage     3 of 3 items passed, 211 s
+    PASS  lvs          7 of 7 items passed, 470 s
+    PASS  electrical   13 of 13 items passed, 857 s
+    PASS  slack        42 of 42 items passed, 864 s
+    PASS  mutants      2 of 2 items passed, 936 s
+    PASS  power        4 of 4 items passed, 1078 s
+    PASS  gatesim      24 of 24 items passed, 1179 s
+    PASS  drc          3 of 3 items passed, 1182 s
+    PASS  ir           2 of 2 items passed, 1450 s
+    PASS  routing      6 of 6 items passed, 1610 s
+    PASS  clocks       16 of 16 items passed, 1656 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hydra_sme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Block, worst slacks, IR drop and power::
+
+    output_setup/func/SS: 0.017043 ns (at least 0), core_rst_n to m_axi_arvalid
+    setup/func/SS: 0.032143 ns (at least 0), u_hessian.u_half.sum_t[0]$_DFFE_PP_/QN to u_hessian.u_half.d_xx[18]$_DFFE_PP_/D
+    hold/func/SS: 0.025368 ns (at least 0), u_axi_port.ar_out_addr[15]$_DFFE_PP_/QN to u_axi_port.ar_out_addr[25]$_DFFE_PP_/SI
+    hold/func/FF: 0.008737 ns (at least 0), u_axi_port.ar_out_addr[5]$_DFFE_PP_/QN to u_axi_port.ar_out_addr[11]$_DFFE_PP_/SI
+    setup/shift/SS: 5.5465 ns (at least 0), s_axil_awvalid to u_csr.u_lite_slave.arready$_DFF_P_/D
+    hold/shift/FF: 0.008737 ns (at least 0), u_axi_port.ar_out_addr[5]$_DFFE_PP_/QN to u_axi_port.ar_out_addr[11]$_DFFE_PP_/SI
+    drop/VDD: 0.67014 % (at most 2), 4.69 mV at clkbuf_6_4__f_core_clk (32.346, 133.65)
+    drop/VSS: 1.12 % (at most 2), 7.84 mV at clkbuf_6_4__f_core_clk (32.346, 133.38)
+    power total: 35.96 mW on the run test=workload, mode func, corner TT
+
+Pair, whole run in ``make signoff``::
+
+    OPEN  slack        27 of 36 items passed, 49 s
+    PASS  ir           2 of 2 items passed, 257 s
+    PASS  mutants      2 of 2 items passed, 857 s
+    PASS  lvs          7 of 7 items passed, 1180 s
+    PASS  drc          3 of 3 items passed, 1657 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF OPEN hydra_pair (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, goals, faults
+
+Pair, the items open under its two ``tool:`` rows, at SS::
+
+    output_setup/func/SS: -0.29323 ns (at least 0), u_west/m_axi_wlast to west_m_axi_wlast; 472 of 554 endpoints miss, by 113.1 ns in all
+    hold/func/SS: -0.29337 ns (at least 0), west_s_axil_wdata[28] to u_west/s_axil_wdata[28]; 466 of 550 endpoints miss, by 117.7 ns in all
+    hold/shift/SS: -0.29337 ns (at least 0), west_s_axil_wdata[28] to u_west/s_axil_wdata[28]; 466 of 550 endpoints miss, by 117.7 ns in all
+
+Release 1.1's change, work tree
+-------------------------------
+
+Work-tree run r25 (``signoff run signoff/hydra_sme.toml --record`` on the layout of commit
+ce493d4), before the release run.
 
 Block, whole run::
 

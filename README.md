@@ -11,62 +11,60 @@ times: two abutted instances for each plane of a biplane C-arm.
 
 ![hydra_sme after routing](doc/images/hydra_sme_final.png)
 
-*hydra_sme after routing (run r25, `make picture-final`): six
+*hydra_sme after routing (`make picture-final` on run r25, whose final
+DEF the release run r26 rebuilt byte for byte): six
 line-buffer SRAMs and the two region SRAMs along the north edge, the read
 FIFO on the south edge beside the AXI4 pins, stream pins mirrored on the
 west and east edges, AXI4-Lite, clocks and scan on the north edge.*
 
 ## Status
 
-Release 1.0.1 is commit 5faa64c, the current release. Its release run r24
-ran `make signoff` and `make handoff` from a clean checkout of that commit
-(`runs/release.rst`).
+Release 1.1, a power recovery, is commit c5a22d5, the current release.
+Each macro clock pin has a clock gate of its own, and each macro's inputs
+hold their last value while it is idle (implementation plan, Release 1.1).
+Its release run r26 ran `make signoff` and `make handoff` from a clean
+checkout of that commit, and `signoff run signoff/hydra_sme.toml
+--release` on the same layout (`runs/release.rst`). The figures below
+come from run r26 unless named. Release 1.0.1 is commit 5faa64c (run
+r24).
 
-Release 1.1, a power recovery, is built on main but **not released**: its
-release run from a clean checkout (`make signoff`, `make handoff`) has not
-been run. Each macro clock pin now has a clock gate of its own, and each
-macro's inputs hold their last value while it is idle (implementation
-plan, Release 1.1). The figures below come from the work tree's run r25
-of commit ce493d4 (`runs/seventh_signoff.rst`) unless named; the
-documents and runs after that commit change no design file.
-
-| power on the workload, TT | release 1.0.1 (run r24) | release 1.1 (run r25) | target |
+| power on the workload, TT | release 1.0.1 (run r24) | release 1.1 (run r26) | target |
 |---|---|---|---|
 | block (`power_mw`) | 61.76 mW | 35.96 mW | at most 30.9 mW: **missed** |
 | nine macros (`macro_power_mw`) | 47.65 mW | 21.62 mW | at most 17.8 mW: **missed** |
 | of which the requirements' estimate, added by the sign-off | 17.80 mW | 17.80 mW | |
 | of which the macros' Liberty power | 29.85 mW | 3.82 mW | |
-| standard cells | 14.11 mW | 14.34 mW (best attempt 14.15 mW) | at most 14.11 mW: **missed** |
+| standard cells | 14.11 mW | 14.34 mW (best attempt 14.15 mW, run r25-gated) | at most 14.11 mW: **missed** |
 
 The sign-off adds the requirements' IR estimates for the macros, 17.8 mW
 in all, to their Liberty power, so the macros' target cannot be met by any
 design and the block's needs standard cells of 9.3 mW; `signoff/pending`
 lists the locked limit as misstating the requirements. Without the
 estimate the block draws 18.16 mW. The standard cells stay 0.23 mW over
-release 1.0.1's after three attempts: the 1,296 registers that hold the
-macros' inputs and the clock tree that reaches them in the macro channels.
+release 1.0.1's after three attempts (`runs/seventh_signoff.rst`): the
+1,296 registers that hold the macros' inputs and the clock tree that
+reaches them in the macro channels.
 
-`hydra_sme` is **signed off** on run r25. The whole sign-off run ends in
-`SIGNOFF PASS` with 28 checks passed and none open (the record among them
-is written by this run, so it is not compared), and the project's own
-checks of the final layout pass: clock trees with each macro clock pin
-against its input registers, scan shift through all eight chains,
-four-state reset, utilization and SLVT share, pin match, the Liberty views'
-accuracy and the reset budget. `signoff run signoff/hydra_sme.toml
---release` was not run on this layout: it passed on release 1.0's
-layout (run r22), and release 1.1 has no release run yet.
+`hydra_sme` is **signed off** on run r26. The whole sign-off run in `make
+signoff` ends in `SIGNOFF PASS` with 29 checks passed and none open, its
+record check among them, and `signoff run signoff/hydra_sme.toml
+--release` on the same layout ends in `SIGNOFF PASS` with the same 29.
+The project's own checks of the
+final layout pass: clock trees with each macro clock pin against its input
+registers, scan shift through all eight chains, four-state reset,
+utilization and SLVT share, pin match, the Liberty views' accuracy and the
+reset budget. `make handoff` packs 13 views of that layout.
 
 `hydra_pair` (596.916 x 199.260 um) is **not signed off**. Its whole
-sign-off run on run r25's layout ends in `SIGNOFF OPEN` with 27 checks
-passed and only the slack check open (the record is written by this run,
-so it is not compared). Its
-failing items are the output setup items of mode func and the input hold
-items of both modes, at every corner; two rows of `signoff/pending` list
-them as a fault of the command: the pair's port budgets count from the
-clock port instead of the mean register arrival (design review DR-13).
-Flat timing of both instances (`make flat-pair`) stands in and passes
-every endpoint in func and shift at SS, TT and FF. `signoff run
-signoff/hydra_pair.toml --release` cannot pass while those rows are open.
+sign-off run in run r26 ends in `SIGNOFF OPEN` with 28 checks passed and
+only the slack check open. Its failing items are the output setup items
+of mode func and the input hold items of both modes, at every corner; two
+rows of `signoff/pending` list them as a fault of the command: the pair's
+port budgets count from the clock port instead of the mean register
+arrival (design review DR-13). Flat timing of both instances (`make
+flat-pair`) stands in and passes every endpoint in func and shift at SS,
+TT and FF. `signoff run signoff/hydra_pair.toml --release` cannot pass
+while those rows are open.
 
 RTL freeze is declared at commit 1f12639, with a die of 289.818 x 181.980
 um and a core of 287.658 x 179.820 um (implementation plan, Size); release
@@ -146,8 +144,8 @@ sign-off run), `make handoff` (the hand-off views), and
 
 which rebuilds both levels from a clean checkout to GDS, runs the sign-off
 command on each and the project's own checks, and fails unless every level
-gives `SIGNOFF PASS` and every check passes. The release run took 81
-minutes on 15 cores (run r24) and ended with 8 of 9 steps passed, the
+gives `SIGNOFF PASS` and every check passes. Release 1.1's release run
+took 94 minutes on 15 cores (run r26) and ended with 8 of 9 steps passed, the
 pair's sign-off being the one that cannot pass while its rows are open.
 Each stage saves its database under `build/` and is redone only when the
 content of its inputs changes.
