@@ -62,6 +62,12 @@ The row of ``signoff/pending`` on the locked macro power estimates stands
 for no failing item, since those estimates only add to the power figure
 that the run reports, so the release run found nothing open.
 
+A third whole run of the block, ``signoff run signoff/hydra_sme.toml
+--record`` in the same checkout (29 minutes), renewed ``signoff.csv``: it
+ended in ``SIGNOFF PASS`` with 28 checks, the record written and not
+compared, and wrote the 16 figures of run r25 again, so the file did not
+change.
+
 Before and after
 ----------------
 

@@ -40,5 +40,5 @@ r25-recover,,power (hydra_sme),8,,,,13.9,,9.2,,,r25-sync with repair_timing -rec
 r25-gated,1906447,power (hydra_sme),8,,,,14.9,,9.1,,,r25-sync with the new input registers behind clock gates; full-rate clock buffers 191 (225 in r25-sync); standard cells 14.15 mW; block 35.77 mW; power-only sign-off
 r25,ce493d4,signoff (hydra_sme),8,85661,28201.9,54.9,17.0,0.0,8.7,,0,release 1.1 layout in the work tree: r25-gated with the synchronizer 12 um from the edge; whole sign-off with --record SIGNOFF PASS 28 checks; 35.96 mW (macros 21.62; standard cells 14.34); IR 1.12% VSS 0.67% VDD; check-final pass (macro pins 30 to 44 ps ahead of their input registers at SS; 106 hold cells on macro inputs); pin-match liberty-accuracy flat-pair (setup +16.1 ps SS; hold +9.0 ps FF) and reset-budget (pair's part 66.8 ps) pass
 r25-pair,ce493d4,signoff (hydra_pair),8,,,,-293.2,,-293.4,,0,pair on r25's block with its router's marked net routed again: SIGNOFF OPEN 27 checks passed (record written); only the two tool rows are open; IR VDD 0.29% VSS 0.22%; mutants 29 of 30 and 20 of 20; make handoff in the work tree: 13 views
-r26-release,c5a22d5,signoff (make signoff from a clean checkout),8,85661,28201.9,54.9,17.0,0.0,8.7,,0,release 1.1: 8 of 9 steps pass in 94 min; SIGNOFF PASS hydra_sme with 29 checks and the record; final DEF identical to r25; 35.96 mW (macros 21.62; standard cells 14.34); check-final pin-match liberty-accuracy (worst 0.96 ps) flat-pair (setup +16.1 ps SS; hold +9.0 ps FF) and reset-budget (pair's part 66.76 ps) pass; make handoff passes (13 views); signoff run --release on the same layout: SIGNOFF PASS 29 checks in 28 min
+r26-release,c5a22d5,signoff (make signoff from a clean checkout),8,85661,28201.9,54.9,17.0,0.0,8.7,,0,release 1.1: 8 of 9 steps pass in 94 min; SIGNOFF PASS hydra_sme with 29 checks and the record; final DEF identical to r25; 35.96 mW (macros 21.62; standard cells 14.34); check-final pin-match liberty-accuracy (worst 0.96 ps) flat-pair (setup +16.1 ps SS; hold +9.0 ps FF) and reset-budget (pair's part 66.76 ps) pass; make handoff passes (13 views); signoff run --release on the same layout: SIGNOFF PASS 29 checks in 28 min; --record after it wrote signoff.csv unchanged
 r26-pair,c5a22d5,signoff (hydra_pair),8,,,90.2,-293.2,,-293.4,,0,release 1.1: SIGNOFF OPEN hydra_pair with 28 checks passed and the record; only the two tool rows are open; IR VDD 0.29% VSS 0.22%; 72.04 mW; mutants 29 of 30 and 20 of 20

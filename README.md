@@ -49,6 +49,7 @@ reaches them in the macro channels.
 signoff` ends in `SIGNOFF PASS` with 29 checks passed and none open, its
 record check among them, and `signoff run signoff/hydra_sme.toml
 --release` on the same layout ends in `SIGNOFF PASS` with the same 29.
+A further run with `--record` wrote `runs/signoff.csv` again, unchanged.
 The project's own checks of the
 final layout pass: clock trees with each macro clock pin against its input
 registers, scan shift through all eight chains, four-state reset,
@@ -125,8 +126,8 @@ design, bench, coverage and mutant checks of both levels, a four-state
 reset simulation, synthesis, floorplan and global placement of
 `hydra_sme`, the checks of the placed design and its floorplan,
 equivalence of the placed netlist with the RTL, and the early sign-off of
-both levels. It ends with a line `N passed, N failed` and took 11 minutes on 15 cores
-from a clean clone of commit 9574137. `.ci/run` installs what it needs and calls it.
+both levels. It ends with a line `N passed, N failed` and took 18 minutes on 15 cores
+from a clean clone of commit 23ca493, beside a sign-off run. `.ci/run` installs what it needs and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make final` (GDS and views), `make check-final`
