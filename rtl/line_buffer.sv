@@ -136,37 +136,41 @@ module line_buffer
   // full-resolution line memories
   // row y lives in memory y mod 4; a word of eight pixels is read at the group's first pixel, before
   // the group's last pixel overwrites row y - 4 in the same word.
-  // each memory's address, write enable and write data are registers of its own, loaded only for a cycle that
-  // selects it, so that its inputs hold their last value while it is idle.
   logic read_full;
   logic write_full;
-  logic [3:0] full_ce_next;
-  logic [3:0] full_we_next;
-  logic [7:0] full_addr_next;
   logic [3:0] full_ce;
+  logic [3:0] full_we;
+  logic [7:0] full_addr;
   logic full_read;
   logic full_capture;
 
   assign read_full = (start | (advance & processed)) & (next_x[2:0] == 3'd0);
   assign write_full = s0_go & (x[2:0] == 3'd7);
-  assign full_ce_next = {4{read_full}} | ({3'b000, write_full} << y[1:0]);
-  assign full_we_next = {3'b000, write_full} << y[1:0];
-  assign full_addr_next = read_full ? next_x[10:3] : x[10:3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       full_ce <= '0;
+      full_we <= '0;
       full_read <= 1'b0;
       full_capture <= 1'b0;
     end else begin
-      full_ce <= full_ce_next;
+      full_ce <= {4{read_full}} | ({3'b000, write_full} << y[1:0]);
+      full_we <= {3'b000, write_full} << y[1:0];
       full_read <= read_full;
       full_capture <= full_read;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (read_full) begin
+      full_addr <= next_x[10:3];
+    end else if (write_full) begin
+      full_addr <= x[10:3];
+    end
+  end
+
   logic [6:0][PIXEL_W-1:0] full_word;
-  logic [7:0][PIXEL_W-1:0] full_write_pixels;
+  logic [127:0] full_write_data;
 
   for (genvar slot = 0; slot < 7; slot++) begin : g_full_word
     logic word_clk;
@@ -187,65 +191,23 @@ module line_buffer
     assign full_word[slot] = word;
   end
 
-  assign full_write_pixels = {s0_data, full_word};
+  always_comb begin
+    full_write_data = '0;
+    for (int slot = 0; slot < 7; slot++) begin
+      full_write_data[16*slot +: PIXEL_W] = full_word[slot];
+    end
+    full_write_data[16*7 +: PIXEL_W] = s0_data;
+  end
 
   logic [3:0][127:0] full_read_data;
-
-  logic [3:0][7:0] full_addr;
-  logic [3:0] full_we;
-  logic [3:0][127:0] full_wd;
-
-  for (genvar memory = 0; memory < 4; memory++) begin : g_full_input
-    logic [7:0] addr;
-    logic we;
-    logic select_clk;
-    logic write_clk;
-    logic [7:0][PIXEL_W-1:0] pixels;
-    logic [127:0] wd;
-
-    clock_gate u_select_gate (
-      .clk       (clk),
-      .enable    (full_ce_next[memory]),
-      .scan_en   (scan_en),
-      .gated_clk (select_clk)
-    );
-
-    always_ff @(posedge select_clk) begin
-      addr <= full_addr_next;
-      we <= full_we_next[memory];
-    end
-
-    clock_gate u_write_gate (
-      .clk       (clk),
-      .enable    (full_we_next[memory]),
-      .scan_en   (scan_en),
-      .gated_clk (write_clk)
-    );
-
-    always_ff @(posedge write_clk) begin
-      pixels <= full_write_pixels;
-    end
-
-    // eight pixels in the low bits of each 16-bit slot
-    always_comb begin
-      wd = '0;
-      for (int slot = 0; slot < 8; slot++) begin
-        wd[16*slot +: PIXEL_W] = pixels[slot];
-      end
-    end
-
-    assign full_addr[memory] = addr;
-    assign full_we[memory] = we;
-    assign full_wd[memory] = wd;
-  end
 
   lb_ram u_full_ram_0 (
     .clk     (clk),
     .scan_en (scan_en),
     .ce_in   (full_ce[0]),
     .we_in   (full_we[0]),
-    .addr_in (full_addr[0]),
-    .wd_in   (full_wd[0]),
+    .addr_in (full_addr),
+    .wd_in   (full_write_data),
     .rd_out  (full_read_data[0])
   );
 
@@ -254,8 +216,8 @@ module line_buffer
     .scan_en (scan_en),
     .ce_in   (full_ce[1]),
     .we_in   (full_we[1]),
-    .addr_in (full_addr[1]),
-    .wd_in   (full_wd[1]),
+    .addr_in (full_addr),
+    .wd_in   (full_write_data),
     .rd_out  (full_read_data[1])
   );
 
@@ -264,8 +226,8 @@ module line_buffer
     .scan_en (scan_en),
     .ce_in   (full_ce[2]),
     .we_in   (full_we[2]),
-    .addr_in (full_addr[2]),
-    .wd_in   (full_wd[2]),
+    .addr_in (full_addr),
+    .wd_in   (full_write_data),
     .rd_out  (full_read_data[2])
   );
 
@@ -274,8 +236,8 @@ module line_buffer
     .scan_en (scan_en),
     .ce_in   (full_ce[3]),
     .we_in   (full_we[3]),
-    .addr_in (full_addr[3]),
-    .wd_in   (full_wd[3]),
+    .addr_in (full_addr),
+    .wd_in   (full_write_data),
     .rd_out  (full_read_data[3])
   );
 
@@ -351,51 +313,48 @@ module line_buffer
   // half-resolution line memories
   // half row Y lives in memory Y[1] at address bit 7 = Y[0]; both halves of both memories are read
   // at the first half pixel of a group of eight, one half a cycle.
-  // as for the full-resolution memories, each memory's inputs are registers of its own, loaded only for a
-  // cycle that selects it.
   logic half_pixel;
   logic read_half;
   logic read_half_second;
   logic write_half;
-  logic [1:0] half_ce_next;
-  logic [1:0] half_we_next;
-  logic [7:0] half_addr_next;
   logic [1:0] half_ce;
+  logic [1:0] half_we;
+  logic [7:0] half_addr;
   logic half_capture_first;
   logic half_capture_second;
 
   assign half_pixel = go[3] & x[0] & y[0];
   assign read_half = advance & processed & (next_x[3:0] == 4'd1) & next_y[0];
   assign write_half = half_pixel & (x[3:1] == 3'd7);
-  assign half_ce_next = {2{read_half | read_half_second}} | ({1'b0, write_half} << y[2]);
-  assign half_we_next = {1'b0, write_half} << y[2];
-
-  always_comb begin
-    if (read_half) begin
-      half_addr_next = {1'b0, next_x[10:4]};
-    end else if (read_half_second) begin
-      half_addr_next = {1'b1, x[10:4]};
-    end else begin
-      half_addr_next = {y[1], x[10:4]};
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       half_ce <= '0;
+      half_we <= '0;
       read_half_second <= 1'b0;
       half_capture_first <= 1'b0;
       half_capture_second <= 1'b0;
     end else begin
-      half_ce <= half_ce_next;
+      half_ce <= {2{read_half | read_half_second}} | ({1'b0, write_half} << y[2]);
+      half_we <= {1'b0, write_half} << y[2];
       read_half_second <= read_half;
       half_capture_first <= read_half_second;
       half_capture_second <= half_capture_first;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (read_half) begin
+      half_addr <= {1'b0, next_x[10:4]};
+    end else if (read_half_second) begin
+      half_addr <= {1'b1, x[10:4]};
+    end else if (write_half) begin
+      half_addr <= {y[1], x[10:4]};
+    end
+  end
+
   logic [6:0][PIXEL_W-1:0] half_word;
-  logic [7:0][PIXEL_W-1:0] half_write_pixels;
+  logic [127:0] half_write_data;
 
   for (genvar slot = 0; slot < 7; slot++) begin : g_half_word
     logic word_clk;
@@ -416,65 +375,23 @@ module line_buffer
     assign half_word[slot] = word;
   end
 
-  assign half_write_pixels = {average, half_word};
+  always_comb begin
+    half_write_data = '0;
+    for (int slot = 0; slot < 7; slot++) begin
+      half_write_data[16*slot +: PIXEL_W] = half_word[slot];
+    end
+    half_write_data[16*7 +: PIXEL_W] = average;
+  end
 
   logic [1:0][127:0] half_read_data;
-
-  logic [1:0][7:0] half_addr;
-  logic [1:0] half_we;
-  logic [1:0][127:0] half_wd;
-
-  for (genvar memory = 0; memory < 2; memory++) begin : g_half_input
-    logic [7:0] addr;
-    logic we;
-    logic select_clk;
-    logic write_clk;
-    logic [7:0][PIXEL_W-1:0] pixels;
-    logic [127:0] wd;
-
-    clock_gate u_select_gate (
-      .clk       (clk),
-      .enable    (half_ce_next[memory]),
-      .scan_en   (scan_en),
-      .gated_clk (select_clk)
-    );
-
-    always_ff @(posedge select_clk) begin
-      addr <= half_addr_next;
-      we <= half_we_next[memory];
-    end
-
-    clock_gate u_write_gate (
-      .clk       (clk),
-      .enable    (half_we_next[memory]),
-      .scan_en   (scan_en),
-      .gated_clk (write_clk)
-    );
-
-    always_ff @(posedge write_clk) begin
-      pixels <= half_write_pixels;
-    end
-
-    // eight pixels in the low bits of each 16-bit slot
-    always_comb begin
-      wd = '0;
-      for (int slot = 0; slot < 8; slot++) begin
-        wd[16*slot +: PIXEL_W] = pixels[slot];
-      end
-    end
-
-    assign half_addr[memory] = addr;
-    assign half_we[memory] = we;
-    assign half_wd[memory] = wd;
-  end
 
   lb_ram u_half_ram_0 (
     .clk     (clk),
     .scan_en (scan_en),
     .ce_in   (half_ce[0]),
     .we_in   (half_we[0]),
-    .addr_in (half_addr[0]),
-    .wd_in   (half_wd[0]),
+    .addr_in (half_addr),
+    .wd_in   (half_write_data),
     .rd_out  (half_read_data[0])
   );
 
@@ -483,8 +400,8 @@ module line_buffer
     .scan_en (scan_en),
     .ce_in   (half_ce[1]),
     .we_in   (half_we[1]),
-    .addr_in (half_addr[1]),
-    .wd_in   (half_wd[1]),
+    .addr_in (half_addr),
+    .wd_in   (half_write_data),
     .rd_out  (half_read_data[1])
   );
 

@@ -31,8 +31,7 @@ module region
   logic          read_done;
   logic          read_for_writeback;
   logic [127:0]  read_data;
-  logic [239:0]  new_words;
-  logic [255:0]  new_word;
+  logic [255:0]  new_words;
   logic [6:0]    rows_done;
 
   // each sample updates the next pixel in raster order; the old pixels of its half word wait in old_words
@@ -90,8 +89,7 @@ module region
     end
   end
 
-  // updated pixels collect in new_words, and a full word goes to the macro in the next cycle: its last pixel
-  // completes new_word, which is loaded into the write data register of the macro that it is written to
+  // updated pixels collect in new_words, and a full word goes to the macro in the next cycle
   logic          new_clk;
 
   clock_gate u_new_gate (
@@ -102,10 +100,8 @@ module region
   );
 
   always_ff @(posedge new_clk) begin
-    new_words <= {update_value, new_words[239:16]};
+    new_words <= {update_value, new_words[255:16]};
   end
-
-  assign new_word = {update_value, new_words};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -135,68 +131,27 @@ module region
                           && !acc_write;
 
   // macro ports
-  // each macro's address and write enable hold their last value in the cycles that don't select it, and its
-  // write data register is loaded only for a write to it
   logic [1:0]    ce;
-  logic [1:0]    we_select;
-  logic [7:0]    addr_select [2];
   logic [1:0]    we;
   logic [7:0]    addr [2];
-  logic [255:0]  wd [2];
   logic [255:0]  rd_out [2];
 
   always_comb begin
     for (int macro = 0; macro < 2; macro++) begin
       ce[macro] = 1'b0;
-      we_select[macro] = 1'b0;
-      addr_select[macro] = writeback_addr;
+      we[macro] = 1'b0;
+      addr[macro] = writeback_addr;
       if (acc_write && written[8] == 1'(macro)) begin
         ce[macro] = 1'b1;
-        we_select[macro] = 1'b1;
-        addr_select[macro] = written[7:0];
+        we[macro] = 1'b1;
+        addr[macro] = written[7:0];
       end else if (acc_read && next_pixel[12] == 1'(macro)) begin
         ce[macro] = 1'b1;
-        addr_select[macro] = {next_pixel[11:7], next_pixel[6:4]};
+        addr[macro] = {next_pixel[11:7], next_pixel[6:4]};
       end else if (writeback_read && writeback_macro == 1'(macro)) begin
         ce[macro] = 1'b1;
       end
     end
-  end
-
-  for (genvar macro = 0; macro < 2; macro++) begin : g_acc_input
-    logic          we_held;
-    logic [7:0]    addr_held;
-    logic          select_clk;
-    logic          write_clk;
-    logic [255:0]  write_data;
-
-    clock_gate u_select_gate (
-      .clk       (clk),
-      .enable    (ce[macro]),
-      .scan_en   (scan_en),
-      .gated_clk (select_clk)
-    );
-
-    always_ff @(posedge select_clk) begin
-      we_held <= we_select[macro];
-      addr_held <= addr_select[macro];
-    end
-
-    assign we[macro] = ce[macro] ? we_select[macro] : we_held;
-    assign addr[macro] = ce[macro] ? addr_select[macro] : addr_held;
-
-    clock_gate u_write_gate (
-      .clk       (clk),
-      .enable    (update_valid && update_last && written[8] == 1'(macro)),
-      .scan_en   (scan_en),
-      .gated_clk (write_clk)
-    );
-
-    always_ff @(posedge write_clk) begin
-      write_data <= new_word;
-    end
-
-    assign wd[macro] = write_data;
   end
 
   region_ram u_acc_ram_0 (
@@ -205,7 +160,7 @@ module region
     .ce_in   (ce[0]),
     .we_in   (we[0]),
     .addr_in (addr[0]),
-    .wd_in   (wd[0]),
+    .wd_in   (new_words),
     .rd_out  (rd_out[0])
   );
 
@@ -215,7 +170,7 @@ module region
     .ce_in   (ce[1]),
     .we_in   (we[1]),
     .addr_in (addr[1]),
-    .wd_in   (wd[1]),
+    .wd_in   (new_words),
     .rd_out  (rd_out[1])
   );
 

@@ -414,53 +414,15 @@ module warp
   logic [63:0]         ram_data;
   // verilator lint_on UNUSEDSIGNAL
 
-  // each port's address and write data hold their last value in the cycles that don't select that port
-  logic [6:0]          write_address_held;
-  logic [6:0]          read_address_held;
-  entry_t              request_held;
-  logic [6:0]          ram_waddr;
-  logic [6:0]          ram_raddr;
-  entry_t              ram_wdata;
-
-  logic                write_held_clk;
-  logic                read_held_clk;
-
-  clock_gate u_write_held_gate (
-    .clk       (clk),
-    .enable    (fire),
-    .scan_en   (scan_en),
-    .gated_clk (write_held_clk)
-  );
-
-  clock_gate u_read_held_gate (
-    .clk       (clk),
-    .enable    (fetch),
-    .scan_en   (scan_en),
-    .gated_clk (read_held_clk)
-  );
-
-  always_ff @(posedge write_held_clk) begin
-    write_address_held <= write_address;
-    request_held <= request;
-  end
-
-  always_ff @(posedge read_held_clk) begin
-    read_address_held <= read_address;
-  end
-
-  assign ram_waddr = fire ? write_address : write_address_held;
-  assign ram_wdata = fire ? request : request_held;
-  assign ram_raddr = fetch ? read_address : read_address_held;
-
   fifo_ram u_fifo_ram (
     .wclk      (clk),
     .rclk      (clk),
     .scan_en   (scan_en),
     .wen_in    (fire),
     .ren_in    (fetch),
-    .waddr_in  (ram_waddr),
-    .raddr_in  (ram_raddr),
-    .wdata_in  (64'(ram_wdata)),
+    .waddr_in  (write_address),
+    .raddr_in  (read_address),
+    .wdata_in  (64'(request)),
     .wmask_in  ({64{1'b1}}),
     .rdata_out (ram_data)
   );
