@@ -23,7 +23,7 @@ printf "clock: ['core_clk', 'lite_clk']\n"
 # two clocks: glitches and crossings stay unchecked here and are left to the crossing check
 printf "control_rule: off\n"
 printf "constants: {scan_en: 0}\n"
-printf "hints: ['inputs/stages']\n"
+printf "hints: ['inputs/stages', 'inputs/registers.tsv']\n"
 printf "budget_wall_s: %s\n" "$budget"
 printf "threads: %s\n" "$threads"
 printf "report_json: 'equiv.json'\n"

@@ -18,11 +18,20 @@ flow_source $::env(SET_RC_TCL)
 set_dont_use $::env(SYNTH_DONT_USE)
 
 # register policy
-# registers keep their names and are neither joined nor dropped as constants, so the outline is sized
-# for the registers that the equivalence and rtl checks pair by name
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity
+# same: registers keep their names and values and are neither joined nor dropped, so that the sign-off's rtl check
+# pairs each by name; free: a register may store its complement where that saves an inverter, and constant or
+# equal ones go, which set_keep_registers would stop as well. The register record gives each register's fate and
+# polarity, and the equivalence proof stands for the registers that the rtl check cannot pair.
+set polarity $::env(SYNTH_POLARITY)
+if {$polarity eq "same"} {
+  set_register_policy keep
+  set_keep_registers
+  set_design_rules -same_polarity
+} elseif {$polarity eq "free"} {
+  set_register_policy free
+} else {
+  error "SYNTH_POLARITY must be same or free, not $polarity"
+}
 
 # sources
 set blackboxes {}
@@ -37,6 +46,21 @@ read_rtl {*}$rtl_options {*}$::env(SYNTH_FILES)
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
+# registers named in SYNTH_KEEP_POLARITY store their RTL value: a kept net holds its register's value
+if {$polarity eq "free" && [info exists ::env(SYNTH_KEEP_POLARITY)]} {
+  set names {}
+  set handle [open $::env(SYNTH_KEEP_POLARITY)]
+  while {[gets $handle line] >= 0} {
+    lappend names $line
+  }
+  close $handle
+  if {[llength $names]} {
+    set kept [get_nets -quiet $names]
+    puts "registers that keep their polarity: [llength $kept] of [llength $names] named"
+    set_dont_touch $kept
+  }
+}
+
 synthesize -stages $out/stages
 
 report_results > $out/synth_results.rpt
@@ -44,3 +68,5 @@ report_estimate > $out/synth_estimate.rpt
 report_cell_usage -flat > $out/synth_cells.rpt
 report_design_area > $out/synth_area.rpt
 write_netlist -flat $out/synth.v
+write_register_record -flat $out/registers.tsv
+report_choices > $out/synth_choices.txt

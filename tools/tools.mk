@@ -23,19 +23,36 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS), \
 SYNTH_LEFS := $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(foreach macro,$(MACROS),$(ASAP7)/lef/$(macro).lef)
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
-SYNTH_SETTINGS = $(SYNTH_TOOL) $(SYNTH_VTS) $(SYNTH_DONT_USE) $(THREADS)
+# free: a register may store the complement of its RTL value (implementation plan, Release 1.2)
+SYNTH_POLARITY ?= free
+SYNTH_SETTINGS = $(SYNTH_TOOL) $(SYNTH_VTS) $(SYNTH_DONT_USE) $(THREADS) $(SYNTH_POLARITY)
 
 # run_synth top, files, sdc, out folder, black boxes
+# under free polarity, registers that a macro input reads directly are named and the build runs again, up to three
+# times, until each of them stores its RTL value
+SYNTH_ENV = SYNTH_TOP=$(1) SYNTH_FILES="$(abspath $(2))" SYNTH_SDC=$(abspath $(3)) \
+	SYNTH_BLACKBOX="$(5)" SYNTH_THREADS=$(THREADS) SYNTH_POLARITY=$(SYNTH_POLARITY) SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" TECH_LEF=$(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	SET_RC_TCL=$(ASAP7)/setRC.tcl SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) SDC_TEST_PINS=free
 define run_synth
 	@echo "synthesis of $(1)"
 	@mkdir -p $(4)
-	@SYNTH_TOP=$(1) SYNTH_FILES="$(abspath $(2))" SYNTH_SDC=$(abspath $(3)) SYNTH_OUT=$(abspath $(4)) \
-	SYNTH_BLACKBOX="$(5)" SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" \
-	SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" TECH_LEF=$(ASAP7)/lef/asap7_tech_1x_201209.lef \
-	SET_RC_TCL=$(ASAP7)/setRC.tcl SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) SDC_TEST_PINS=free \
-	$(SYNTH_TOOL) --run-record $(abspath $(4))/synth.run.json tools/synth.tcl > $(4)/synth.log 2>&1 \
-	  || { tail -20 $(4)/synth.log; exit 1; }
+	@: > $(4)/keep_polarity.txt
+	@for pass in 1 2 3; do \
+	  $(SYNTH_ENV) SYNTH_OUT=$(abspath $(4)) SYNTH_KEEP_POLARITY=$(abspath $(4))/keep_polarity.txt \
+	  $(SYNTH_TOOL) --run-record $(abspath $(4))/synth.run.json tools/synth.tcl > $(4)/synth.log 2>&1 \
+	    || { tail -20 $(4)/synth.log; exit 1; }; \
+	  $(PYTHON) tools/macro_polarity.py $(4)/synth.v $(4)/registers.tsv --check > /dev/null && break; \
+	  $(PYTHON) tools/macro_polarity.py $(4)/synth.v $(4)/registers.tsv >> $(4)/keep_polarity.txt; \
+	  sort -u -o $(4)/keep_polarity.txt $(4)/keep_polarity.txt; \
+	done
 	@grep -h "FLOW-040\|FLOW-042" $(4)/synth.log || true
+	@$(PYTHON) tools/macro_polarity.py $(4)/synth.v $(4)/registers.tsv --check
+endef
+
+# registers at the output ports store their RTL values: $(1) out folder
+define check_output_polarity
+	@$(PYTHON) tools/output_polarity.py $(1)/synth.v $(1)/registers.tsv
 endef
 
 # layout: run_layout script, log, environment
@@ -55,9 +72,11 @@ define run_equiv
 	@DESIGN_TOP=$(1) DB_FILE=$(abspath $(3)) NETLIST_OUT=$(abspath $(5))/inputs/netlist.v \
 	$(LAYOUT_TOOL) -exit tools/drop_scan_outputs.tcl > $(5)/netlist.log 2>&1 || { tail -20 $(5)/netlist.log; exit 1; }
 	@cp -r $(4) $(5)/inputs/stages
+	@cp $(4)/../registers.tsv $(5)/inputs/registers.tsv
 	@sh tools/equiv_job.sh $(1) "$(SYNTH_LIBS)" $(EQUIV_BUDGET_S) $(THREADS) > $(5)/equiv.job
 	@cd "$$(realpath $(5))" && $(EQUIV_TOOL) --config equiv.job > equiv.log 2>&1; \
-	  status=$$?; tail -5 equiv.log; exit $$status
+	  status=$$?; tail -1 equiv.log; exit $$status
+	@$(PYTHON) tools/equiv_result.py $(5)/equiv.json $(5)/inputs/registers.tsv $(5)/inputs/netlist.v
 endef
 
 # four-state simulation from an unknown start: $(1) files, $(2) folder, $(3) top
