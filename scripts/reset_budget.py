@@ -269,9 +269,9 @@ def main():
     lines += [rule, f"{'level':6} {'segment':{width}} {'block alone':>11} {'pair, flat':>11} {'pair, view':>11}", rule]
     for level, name, b_value, f_value, l_value in rows:
         lines.append(f"{level:6} {name:{width}} {fmt(b_value):>11} {fmt(f_value):>11} {fmt(l_value):>11}")
-    lines.append(f"{'':6} {'arrival':{width}} {arrivals[0]:11.2f} {arrivals[1]:11.2f} {arrivals[2]:11.2f}")
-    lines.append(f"{'':6} {'required':{width}} {block[3]:11.2f} {flat[3]:11.2f} {liberty[3]:11.2f}")
-    lines.append(f"{'':6} {'slack':{width}} {block[4]:11.2f} {flat[4]:11.2f} {liberty[4]:11.2f}")
+    lines.append(f"{'path':6} {'arrival':{width}} {arrivals[0]:11.2f} {arrivals[1]:11.2f} {arrivals[2]:11.2f}")
+    lines.append(f"{'path':6} {'required':{width}} {block[3]:11.2f} {flat[3]:11.2f} {liberty[3]:11.2f}")
+    lines.append(f"{'path':6} {'slack':{width}} {block[4]:11.2f} {flat[4]:11.2f} {liberty[4]:11.2f}")
     lines += [rule, ""]
     lines.append(f"Endpoints: {b_out[0]} (block alone), {f_points[-1][0]} (flat), {l_points[-1][0]} (view).")
     lines.append("")
