@@ -68,6 +68,10 @@ if {$test_pins eq "held"} {
     # functional mode selects the data inputs of the scan flops
     set_case_analysis 0 [get_ports scan_en]
   }
+} else {
+  # sign-off holds scan_en in both modes, so its paths get no setup repair; timed at half the period from the port,
+  # they took 3,266 buffers on its tree to the scan flops and clock gates in release 1.1
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # port budgets count from the mean clock arrival at the registers
