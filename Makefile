@@ -43,10 +43,11 @@ FORCE:
 synth: $(SME)/synth/hydra_sme.v
 
 $(SME)/synth/synth.key: FORCE
-	$(call stamp,$(RTL_FILES) $(SME_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS),$(SYNTH_SETTINGS) $(TOOL_VERSIONS))
+	$(call stamp,$(RTL_FILES) $(SME_SDC) tools/synth.tcl tools/tools.mk tools/output_polarity.py tools/macro_polarity.py $(SYNTH_LIBS),$(SYNTH_SETTINGS) $(TOOL_VERSIONS))
 
 $(SME)/synth/hydra_sme.v: $(SME)/synth/synth.key
 	$(call run_synth,hydra_sme,$(RTL_FILES),$(SME_SDC),$(SME)/synth)
+	$(call check_output_polarity,$(SME)/synth)
 	@cp $(SME)/synth/synth.v $@
 
 # floorplan, grid and scan flops
@@ -89,7 +90,7 @@ $(SME)/cts/hydra_sme.odb: $(SME)/cts/cts.key
 	$(call run_layout,flow/cts.tcl,$(SME)/cts/cts.log,$(call BACKEND_ENV,cts) PLACE_DB=$(abspath $(SME)/place/hydra_sme.odb))
 
 # global and detailed routing, fill, routed timing
-ROUTE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/rc.tcl flow/reports.tcl flow/route.tcl $(ASAP7)/rcx_patterns.rules
+ROUTE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/rc.tcl flow/reports.tcl flow/repair.tcl flow/route.tcl $(ASAP7)/rcx_patterns.rules
 route: $(SME)/route/hydra_sme.odb
 
 $(SME)/route/route.key: $(SME)/cts/hydra_sme.odb FORCE
@@ -101,7 +102,7 @@ $(SME)/route/hydra_sme.odb: $(SME)/route/route.key
 
 # repair of the last setup and hold misses on the routed database
 # SIGNOFF_PARASITICS may name the parasitics folder of a whole sign-off run of this same layout
-ECO_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/rc.tcl flow/reports.tcl flow/eco.tcl
+ECO_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/rc.tcl flow/reports.tcl flow/repair.tcl flow/eco.tcl
 SIGNOFF_PARASITICS ?=
 eco: $(SME)/eco/hydra_sme.odb
 
@@ -205,7 +206,7 @@ check-final:
 
 # the whole sign-off: each level to GDS, the sign-off command on each, and the project's own checks of what it
 # does not measure; every step runs, only SIGNOFF PASS passes a level, and the count of failures ends the run
-SIGNOFF_STEPS := final check-final signoff-block pair-final pin-match liberty-accuracy flat-pair reset-budget signoff-pair
+SIGNOFF_STEPS := final equiv-final check-final signoff-block pair-final pin-match liberty-accuracy flat-pair reset-budget signoff-pair
 .PHONY: signoff signoff-block signoff-pair
 
 signoff:
@@ -227,11 +228,22 @@ signoff-pair:
 equiv: $(SME)/equiv/equiv.pass
 
 $(SME)/equiv/equiv.key: $(SME)/place/hydra_sme.odb FORCE
-	$(call stamp,$(SME)/place/place.key tools/equiv_job.sh tools/drop_scan_outputs.tcl,$(TOOL_VERSIONS) $(EQUIV_BUDGET_S))
+	$(call stamp,$(SME)/place/place.key tools/equiv_job.sh tools/drop_scan_outputs.tcl tools/equiv_result.py,$(TOOL_VERSIONS) $(EQUIV_BUDGET_S))
 
 $(SME)/equiv/equiv.pass: $(SME)/equiv/equiv.key
 	$(call run_equiv,hydra_sme,$(RTL_FILES),$(SME)/place/hydra_sme.odb,$(SME)/synth/stages,$(SME)/equiv/run)
 	@cp $(SME)/equiv/equiv.key $@
+
+# equivalence of the routed netlist, ECOs included, with the RTL; the final netlist is this database written out
+.PHONY: equiv-final
+equiv-final: $(SME)/equiv_final/equiv.pass
+
+$(SME)/equiv_final/equiv.key: $(SME)/eco/hydra_sme.odb FORCE
+	$(call stamp,$(SME)/eco/eco.key tools/equiv_job.sh tools/drop_scan_outputs.tcl tools/equiv_result.py,$(TOOL_VERSIONS) $(EQUIV_BUDGET_S))
+
+$(SME)/equiv_final/equiv.pass: $(SME)/equiv_final/equiv.key
+	$(call run_equiv,hydra_sme,$(RTL_FILES),$(SME)/eco/hydra_sme.odb,$(SME)/synth/stages,$(SME)/equiv_final/run)
+	@cp $(SME)/equiv_final/equiv.key $@
 
 # checks of the placed design
 check-placed: $(SME)/place/hydra_sme.odb

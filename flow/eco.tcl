@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/repair.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set top $::env(DESIGN_TOP)
@@ -32,15 +33,15 @@ if {[info exists ::env(SIGNOFF_PARASITICS)] && $::env(SIGNOFF_PARASITICS) ne ""}
 annotate_parasitics $extraction_rules $results/${stage}_before.spef
 report_slack $reports ${stage}_before
 
-# the functional pass keeps sign-off's targets of +10 ps setup and +5 ps hold, with the few picoseconds by which
-# sign-off's extraction reads setup worse than the flow's; scan shift has setup to spare, and gets hold cells
-# only where it misses the same hold target
+# the functional pass keeps sign-off's setup target of +10 ps, with the few picoseconds by which sign-off's
+# extraction reads setup worse than the flow's; scan shift has setup to spare, and the functional pass has
+# already left a hold margin at every register
 if {$mode eq "shift"} {
   set setup_margin 0.0
-  set hold_margin 6.0
+  set hold_margin 0.0
 } else {
   set setup_margin 13.0
-  set hold_margin 6.0
+  set hold_margin 3.0
 }
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -77,7 +78,7 @@ if {$mode eq "func"} {
   }
 }
 
-if {$setup < $setup_margin || $hold < $hold_margin || [dict size $sync_delays]} {
+if {$setup < $setup_margin || $hold < [dict get $lite_hold_margin eco] || [dict size $sync_delays]} {
   # places, masters and pin counts before the repair, to find the nets to route again
   remove_fillers
   set cells {}
@@ -101,7 +102,7 @@ if {$setup < $setup_margin || $hold < $hold_margin || [dict size $sync_delays]} 
     }
   }
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin [dict get $lite_hold_margin eco]
   detailed_placement
 
   # the wires of each net with a new, moved or resized cell, or another count of pins, go

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/repair.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set top $::env(DESIGN_TOP)
@@ -61,12 +62,12 @@ estimate_parasitics -global_routing
 report_slack $reports global_route
 
 # repair on the global routes, then route the changed nets again
-# the margins cover sign-off's targets of +10 ps setup and +5 ps hold, and the few picoseconds by which sign-off's
-# extraction reads setup worse than the flow's
+# the setup margin covers sign-off's target of +10 ps and the few picoseconds by which sign-off's extraction reads
+# setup worse than the flow's
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 7
+repair_hold 5.0 [dict get $lite_hold_margin route]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
