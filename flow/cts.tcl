@@ -14,6 +14,27 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# a logic gate: one output and two inputs or more, whatever function synthesis gave it
+proc logic_gate {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(BUF|INV|HB|DFF|SDF|ICG|DHL|DLL|TIE|TAP)} [$master getName]]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+    } elseif {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  expr {$outputs == 1 && $inputs >= 2}
+}
+
 # a buffer at every port that switches, so that each port drives or loads one cell of known size; each is moved
 # next to its pin, since a long wire between the two would make the Liberty view's arc depend on the outside load
 # setup repair takes a port buffer out again on a late path, as on core_rst_n to the AXI4 outputs, so they are kept
@@ -64,7 +85,7 @@ foreach bterm [$block getBTerms] {
           }
           set gate [$driver getInst]
           set master [[$gate getMaster] getName]
-          if {[regexp {^(AND|NAND|NOR|OR)[0-9]} $master]} {
+          if {[logic_gate $gate]} {
             $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
               [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
             if {[llength $between]} {
@@ -83,91 +104,112 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# the core reset's port gates, which the synchronizer's first flip-flop drives through buffers and inverters, stand
-# among the output gates beside the AXI4 pins that they drive, and placement's buffers between them go, so that the
-# long wire on the reset paths is one buffered net from the synchronizer: left between the two, they drove those
-# gates over 20 to 50 um of their own
-proc near_outputs {inst spots reach} {
-  set box [$inst getBBox]
-  foreach spot $spots {
-    if {abs([$box xMin] - [lindex $spot 0]) + abs([$box yMin] - [lindex $spot 1]) <= $reach} {
-      return 1
-    }
-  }
-  return 0
-}
-proc output_loads {iterm} {
-  set loads {}
+# every cell between the core reset's port-gate flip-flop and the AXI4 outputs that it alone drives stands among
+# the output gates beside those pins, and placement's buffers there go, so that the long wire on the reset paths is
+# one buffered net from the synchronizer: left between the two, the port gates drove the output gates over 20 to
+# 50 um of their own. Synthesis gives these gates other functions from build to build, so the cells are found by
+# the paths they lie on.
+proc axi_outputs_behind {iterm depth} {
+  set found {}
   set net [$iterm getNet]
-  if {$net ne "NULL"} {
-    foreach load [$net getITerms] {
-      if {![$load isOutputSignal]} {
-        lappend loads [$load getInst]
-      }
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach bterm [$net getBTerms] {
+    dict set found [$bterm getName] 1
+  }
+  if {$depth == 0} {
+    return $found
+  }
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {[$load isOutputSignal] || [[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output ne "NULL"} {
+      set found [dict merge $found [axi_outputs_behind $output [expr {$depth - 1}]]]
     }
   }
-  return $loads
+  return $found
 }
-set reach [expr {round(30.0 * $dbu)}]
-set port_gate_buffers {}
+proc reset_cone {iterm depth} {
+  set cells {}
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth == 0} {
+    return $cells
+  }
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {[$load isOutputSignal] || [[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output ne "NULL"} {
+      dict set cells [$inst getName] $inst
+      set cells [dict merge $cells [reset_cone $output [expr {$depth - 1}]]]
+    }
+  }
+  return $cells
+}
+set port_syncs {}
 foreach sync [$block getInsts] {
-  if {![regexp {^u_core_reset_sync\.clear_q\\?\[1\\?\]} [$sync getName]] || [$sync findITerm QN] eq "NULL"} {
+  if {[regexp {^u_core_reset_sync\.clear_q\\?\[1\\?\]} [$sync getName]] && [$sync findITerm QN] ne "NULL"} {
+    lappend port_syncs $sync
+  }
+}
+if {[llength $port_syncs] != 1} {
+  error "[llength $port_syncs] core reset port-gate flip-flops found, not one"
+}
+set port_sync [lindex $port_syncs 0]
+set reset_outputs {}
+dict for {port _} [axi_outputs_behind [$port_sync findITerm QN] 8] {
+  if {[string match m_axi_* $port]} {
+    lappend reset_outputs $port
+  }
+}
+set port_gate_buffers {}
+set moved {}
+set served {}
+dict for {name inst} [reset_cone [$port_sync findITerm QN] 8] {
+  set ports [dict keys [axi_outputs_behind [$inst findITerm Y] 8]]
+  if {![llength $ports]} {
     continue
   }
-  set level [output_loads [$sync findITerm QN]]
-  for {set depth 0} {$depth < 3} {incr depth} {
-    set next {}
-    foreach gate $level {
-      set master [[$gate getMaster] getName]
-      set output [$gate findITerm Y]
-      if {$output eq "NULL"} {
-        continue
-      }
-      if {[regexp {^(BUF|INV)} $master]} {
-        lappend next {*}[output_loads $output]
-        continue
-      }
-      if {![regexp {^(AND|NAND|NOR|OR)[0-9]} $master]} {
-        continue
-      }
-      set xs {}
-      set ys {}
-      set between {}
-      foreach load [output_loads $output] {
-        set ends [list $load]
-        if {[string match rebuffer* [$load getName]] && [string match BUF* [[$load getMaster] getName]]} {
-          set ends [output_loads [$load findITerm Y]]
-          set all 1
-          foreach end $ends {
-            if {![near_outputs $end $output_spots $reach]} {
-              set all 0
-            }
-          }
-          if {$all} {
-            lappend between [$load getName]
-          } else {
-            set ends {}
-          }
-        }
-        foreach end $ends {
-          if {[near_outputs $end $output_spots $reach]} {
-            set box [$end getBBox]
-            lappend xs [$box xMin]
-            lappend ys [$box yMin]
-          }
-        }
-      }
-      if {[llength $xs]} {
-        $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-          [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-        foreach name $between {
-          dict set port_gate_buffers $name 1
-        }
-        puts "[$gate getName] ($master), a port gate of [$sync getName], moved among [llength $xs] output gates"
-      }
+  set axi 1
+  foreach port $ports {
+    if {![string match m_axi_* $port]} {
+      set axi 0
     }
-    set level $next
   }
+  if {!$axi} {
+    continue
+  }
+  if {[string match rebuffer* $name] && [string match BUF* [[$inst getMaster] getName]]} {
+    dict set port_gate_buffers $name 1
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach port $ports {
+    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    lappend xs [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - round(1.0 * $dbu))}]
+    lappend ys [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - round(0.27 * $dbu))}]
+    dict set served $port 1
+  }
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  dict set moved $name 1
+}
+set missing {}
+foreach port $reset_outputs {
+  if {![dict exists $served $port]} {
+    lappend missing $port
+  }
+}
+puts "core reset: [llength $reset_outputs] AXI4 outputs, [dict size $moved] cells moved beside their pins, [dict size $port_gate_buffers] buffers removed"
+if {![llength $reset_outputs] || [llength $missing]} {
+  error "core reset paths not placed at the AXI4 outputs: [join $missing {, }]"
 }
 if {[dict size $port_gate_buffers]} {
   remove_buffers [dict keys $port_gate_buffers]
