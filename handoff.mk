@@ -20,7 +20,8 @@ HANDOFF_VIEWS := \
   $(foreach corner,$(HANDOFF_CORNERS),--view hydra_sme.$(corner).spef final flow/final.tcl \
     $(HANDOFF_FINAL)/hydra_sme.$(corner).spef) \
   --view hydra_sme.pins final flow/final.tcl $(HANDOFF_FINAL)/hydra_sme.pins \
-  --view hydra_sme.scan_chains final flow/final.tcl $(HANDOFF_FINAL)/hydra_sme.scan_chains
+  --view hydra_sme.scan_chains final flow/final.tcl $(HANDOFF_FINAL)/hydra_sme.scan_chains \
+  --view hydra_sme.registers.tsv synth tools/synth.tcl $(SME)/synth/registers.tsv
 
 $(HANDOFF_WORK)/views.tsv: final FORCE
 	@mkdir -p $(HANDOFF_WORK)

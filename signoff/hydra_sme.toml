@@ -88,6 +88,61 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement; the RTL ties the scan outputs low"
 
+# synthesis may store a register's complement (implementation plan, Release 1.2; register record
+# build/hydra_sme/synth/registers.tsv), which the rtl check cannot pair; make signoff proves the routed netlist
+# equal to the RTL for these registers (make equiv-final)
+[[retimed]]
+registers = ["u_peak_list.*"]
+reason = "synthesis stores the complement of 2,527 of its 5,485 registers, and the next states that read them differ from the RTL's"
+
+[[retimed]]
+registers = ["u_tracker.*"]
+reason = "synthesis stores the complement of 629 of its 2,201 registers, and the next states that read them differ from the RTL's"
+
+[[retimed]]
+registers = ["u_pairing.*"]
+reason = "synthesis stores the complement of 612 of its 2,186 registers, and the next states that read them differ from the RTL's"
+
+[[retimed]]
+registers = ["u_hessian.*"]
+reason = "synthesis stores the complement of 579 of its 1,853 registers, and the next states that read them differ from the RTL's"
+
+[[retimed]]
+registers = ["u_csr.*"]
+reason = "synthesis stores the complement of 443 of its 1,136 registers, and the next states that read them differ from the RTL's"
+
+[[retimed]]
+registers = ["u_warp.*"]
+reason = "synthesis stores the complement of 324 of its 935 registers, and the next states that read them differ from the RTL's"
+
+[[retimed]]
+registers = ["u_region.*"]
+reason = "synthesis stores the complement of 225 of its 706 registers, and the next states that read them differ from the RTL's"
+
+[[retimed]]
+registers = ["u_window.*"]
+reason = "synthesis stores the complement of 124 of its 766 registers, and the next states that read them differ from the RTL's"
+
+[[retimed]]
+registers = ["u_backend_ctrl.*"]
+reason = "synthesis stores the complement of 39 of its 112 registers, and the next states that read them differ from the RTL's"
+
+[[retimed]]
+registers = ["u_line_buffer.*"]
+reason = "synthesis stores the complement of 23 of its 1,218 registers, and the next states that read them differ from the RTL's"
+
+[[retimed]]
+registers = ["u_stream_port.*"]
+reason = "synthesis stores the complement of 19 of its 188 registers, and the next states that read them differ from the RTL's"
+
+[[retimed]]
+registers = ["u_axi_port.*"]
+reason = "its registers store their RTL values, but their next states read the read FIFO and the back end, whose registers synthesis may complement"
+
+[[retimed]]
+registers = ["peak_count*", "pair_count*", "frame_index*", "full_column_valid*"]
+reason = "registers of the units that the rtl check names by the nets between the units; synthesis may complement them"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "lite_rst_n"]
