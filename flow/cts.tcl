@@ -378,6 +378,23 @@ set macro_gate_delay 35.0
 foreach iterm $macro_gate_pins pin $macro_clock_pins {
   hang_clock_pin $iterm $core_nets $macro_target [[$pin getInst] getName]/[[$pin getMTerm] getName] $macro_gate_delay
 }
+
+# each pin hung later loads the nets of those before it, and one line buffer's pin ended 70 ps ahead of its
+# registers and 85 ps from the latest register (run r30), so every pin gets delay cells again until it is no
+# earlier than the window below the target
+foreach iterm $macro_gate_pins pin $macro_clock_pins {
+  set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  set box [$iterm getBBox]
+  for {set cells 0} {$cells < 8} {incr cells} {
+    if {[clock_arrival [get_pins $name] slow] >= $macro_target - 12.0} {
+      break
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [[$iterm getInst] getName]/CLK] \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+      -buffer_name clock_tap_delay -net_name clock_tap
+    estimate_parasitics -placement
+  }
+}
 set slow_mean [mean_clock_arrival core_clk slow]
 set fast_mean [mean_clock_arrival core_clk fast]
 foreach iterm $macro_clock_pins gate_pin $macro_gate_pins {
