@@ -50,6 +50,13 @@ $(SME)/synth/hydra_sme.v: $(SME)/synth/synth.key
 	$(call check_output_polarity,$(SME)/synth)
 	@cp $(SME)/synth/synth.v $@
 
+# the same RTL with every register storing its RTL value, for the count beside the release build
+.PHONY: synth-same
+synth-same: SYNTH_POLARITY := same
+synth-same:
+	$(call run_synth,hydra_sme,$(RTL_FILES),$(SME_SDC),$(SME)/synth_same)
+	@grep -v "^#" $(SME)/synth_same/synth_results.rpt | head -4
+
 # floorplan, grid and scan flops
 floorplan: $(SME)/floorplan/hydra_sme.odb
 
