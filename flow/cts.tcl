@@ -379,9 +379,10 @@ foreach iterm $macro_gate_pins pin $macro_clock_pins {
   hang_clock_pin $iterm $core_nets $macro_target [[$pin getInst] getName]/[[$pin getMTerm] getName] $macro_gate_delay
 }
 
-# each pin hung later loads the nets of those before it, and one line buffer's pin ended 70 ps ahead of its
-# registers and 85 ps from the latest register (run r30), so every pin gets delay cells again until it is no
-# earlier than the window below the target
+# each pin hung later loads the nets of those before it, and the registers' mean moves with them: one line
+# buffer's pin ended 70 ps ahead of its registers and 85 ps from the latest register (run r30), so every pin
+# gets delay cells again until it is no earlier than the window below the target from the mean as it now stands
+set macro_target [expr {[mean_clock_arrival core_clk slow] - $macro_lead}]
 foreach iterm $macro_gate_pins pin $macro_clock_pins {
   set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
   set box [$iterm getBBox]
