@@ -83,11 +83,16 @@ def stage(args):
     # left from an earlier layout or not yet rewritten, means the copies do not belong together
     if read_stamp(args.stamp) != stamp:
         raise HandoffError("the final layout changed while its views were copied")
+    # a view of synthesis, such as the register record, comes before the layout, and one newer than the stamp
+    # is from a synthesis that this layout was not built from
     stamp_time = os.stat(args.stamp).st_mtime
-    stale = [source for *_, source in args.view + [["", "", "", args.layout]]
-             if os.stat(source).st_mtime < stamp_time]
+    stale = [source for _, target, _, source in args.view + [["", "final", "", args.layout]]
+             if target != "synth" and os.stat(source).st_mtime < stamp_time]
     if stale:
         raise HandoffError("older than the layout's stamp, so from another layout: " + " ".join(stale))
+    later = [source for _, target, _, source in args.view if target == "synth" and os.stat(source).st_mtime > stamp_time]
+    if later:
+        raise HandoffError("newer than the layout's stamp, so from a later synthesis: " + " ".join(later))
 
     with open(args.rows, "w") as table:
         table.write(f"layout_stamp\t{stamp}\n")
