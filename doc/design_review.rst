@@ -249,3 +249,110 @@ same way before it was made, from the requirements and the plan.
        beside release 1.0.1's: runs r25 and r26 (release), each pin 30 to
        44 ps ahead at SS, 106 hold cells on macro inputs against 184
        (``runs/macro_clocks_r25.rst``)
+
+Release 1.2 review
+------------------
+
+The change of release 1.2 (plan, section Release 1.2) was reviewed before
+it was made, from the requirements and the plan.
+
+Correction to the release 1.1 review: its power targets were set on the
+macros' Liberty power, but the sign-off's macro figure also holds the
+17.8 mW that the locked ``power.macro_mw`` adds for IR analysis, so those
+targets could not be met as written. Release 1.1 measured 3.82 mW of
+Liberty power in the macros and 18.16 mW in the block without the added
+estimate. The same release measured the macros' input power at 0.007 mW
+with and without the input-holding registers, so that half of its change
+saved nothing, and release 1.2 removes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-19
+     - The sign-off's register comparison would cover almost no registers.
+       With complemented registers in every unit, the sign-off's rtl check
+       cannot pair them, every module goes under ``[[retimed]]``, and their
+       registers rest on random runs that seldom form whole frames of the
+       programmed size. A saturated tracker cost, a full peak list or a
+       4 KB split in the warp would then never be compared, while CI
+       proves only the netlist at global placement, before the tree, hold
+       repair, routing and the ECO.
+     - serious
+     - ``make signoff`` proves the routed netlist, ECOs included, equal to
+       the RTL with the equivalence tool, the synthesis stages and the
+       register record (``make equiv-final``), and fails on any verdict but
+       equivalent, a compare point left uncompared, or a flip-flop of the
+       netlist that the register record does not hold. The modules listed
+       under ``[[retimed]]`` are every unit but the reset synchronizers,
+       and four registers that the rtl check names by the nets between the
+       units (``peak_count``, ``pair_count``, ``frame_index``,
+       ``full_column_valid``); the proof stands for all of them.
+     - ``make equiv-final`` in ``make signoff``: passes on runs r30 and
+       r31 (2,709 compare points, 16,758 flip-flops, 5,544 storing the
+       complement); the rtl check of run r28 found 14,730 registers whose
+       next state differs from the RTL's, in every unit, and that of run
+       r31 passes with the modules listed
+   * - DR-20
+     - Complementing shortens the tightest hold paths at FF. A register
+       read directly by another register or a macro input loses the
+       inverter between them, so its hold slack falls by one inverter's
+       delay. A hold cell (about 0.084 um2) costs more than the inverter
+       it replaces (about 0.045 um2), and the 1,504 macro inputs carry a
+       50 ps hold from a typical-only model.
+     - minor
+     - Every register that a macro input reads through buffers and
+       inverters alone keeps its polarity, named to synthesis whole
+       vector by vector until none stores its complement; unnamed, 929
+       macro input pins were read straight from QN and 978 hold cells
+       served macro inputs (run r27). Naming also the 432 registers whose
+       direct register paths got hold cells in run r28 saved 350 hold
+       cells but cost 1,757 logic cells (run r29), so those keep the
+       polarity that synthesis chose.
+     - hold cells by endpoint class, with direct register and macro
+       paths apart (``make layout-cells``): 2 on macro inputs and 1,432
+       on direct register paths of 3,000 in run r31, against 105 and
+       1,579 of 4,515 in release 1.1 (``runs/eighth_signoff.rst``)
+   * - DR-21
+     - Output registers would lose their inverter and change the ports'
+       timing. Each output register drives its pin through an inverter
+       behind QN, so synthesis would complement exactly these registers.
+       Clock-to-output would drop by an inverter on every output, the
+       Liberty views would change, and the hold path across the pair's
+       seam would shorten.
+     - minor
+     - The registers within two gates of an output port keep release
+       1.1's polarity and inverters, and synthesis fails if one stores its
+       complement. Naming them to synthesis kept their polarity too, but
+       put a buffer between each kept inverter and its port, so they are
+       left unnamed, and synthesis keeps their polarity itself.
+     - the polarity check after synthesis (311 registers at 348 output
+       ports); Liberty accuracy (0 of 1,512 boundary slacks beyond 10 ps),
+       pin match and flat pair timing pass in run r31
+   * - DR-22
+     - Removing the holding registers changes the chains. Chains 0 to 6
+       lose 1,296 flip-flops between them, and each SDFH stage inverts, so
+       a chain that loses an odd number returns its flush pattern
+       inverted.
+     - minor
+     - The chains are stitched again after the tree, and the shift
+       simulation reads each chain's length and inversion from the final
+       netlist's chain file.
+     - the scan shift simulation of the final netlist (``make
+       scan-shift``), seven chains of 2,378 flip-flops and one of 102,
+       19,536 checks in run r31
+   * - DR-23
+     - The hand-off netlist lacked the record of complemented registers.
+       An integration equivalence run that pairs registers by name, or a
+       chip test that reads a configuration register by its RTL name,
+       would see about 5,500 registers inverted.
+     - minor
+     - The register record is a hand-off view
+       (``hydra_sme.registers.tsv``), and the integration notes say that a
+       register may store the complement of its RTL value.
+     - ``make handoff`` lists the view (work tree, run r31)

@@ -8,6 +8,9 @@ through it into the east instance and leaves the east instance unchanged,
 and the west instance tells the east one which stent it has taken. The
 block measures 289.818 x 181.980 um and is signed off on the release run
 r26 of release 1.1 (commit c5a22d5), the current release. This document
+describes release 1.2, whose layout the work tree's run r31 built and
+signed off, and whose release run has not yet been made; figures of
+release 1.1 are named as such. This document
 gives what the chip must provide and what it may rely on. Ports
 and registers are defined in the HYDRA-SME interface specification, and
 the function in the HYDRA-SME specification.
@@ -36,27 +39,27 @@ in the folder is committed.
    * - ``hydra_sme.gds``
      - layout merged with the kit's cells, with empty SRAM cells
      - ``make final``
-     - block and pair sign-off, run r26
+     - block and pair sign-off, run r31
    * - ``hydra_sme.lef``
      - abstract with outline, pins, M9 supply straps and obstructions
      - ``make final``
-     - ``make pin-match`` and the pair's routing, run r26
+     - ``make pin-match`` and the pair's routing, run r31
    * - ``hydra_sme_slow.lib``, ``hydra_sme_typical.lib``,
        ``hydra_sme_fast.lib``
      - timing models at SS, TT and FF, functional mode
      - ``make final``
-     - ``make liberty-accuracy``, run r26
+     - ``make liberty-accuracy``, run r31
    * - ``hydra_sme.v``
      - final netlist
      - ``make final``
      - ``make check-final`` (scan shift, reset from an unknown state),
-       run r26
+       run r31
    * - ``hydra_sme.slow.spef``, ``hydra_sme.typical.spef``,
        ``hydra_sme.fast.spef``
      - extracted parasitics
      - ``make final``
      - flat timing in ``make liberty-accuracy`` and ``make flat-pair``,
-       run r26
+       run r31
    * - ``hydra_sme_func.sdc``, ``hydra_sme_shift.sdc``
      - standalone constraints, one file for each mode
      - ``make handoff``
@@ -68,7 +71,12 @@ in the folder is committed.
    * - ``hydra_sme.scan_chains``
      - scan chain order
      - ``make final``
-     - ``make check-final`` (scan shift), run r26
+     - ``make check-final`` (scan shift), run r31
+   * - ``hydra_sme.registers.tsv``
+     - register record: the fate of every register bit of the RTL and the
+       polarity that its flip-flop stores (section Registers)
+     - ``make synth``
+     - ``make equiv-final``, run r31
    * - ``MANIFEST``
      - size, SHA-256 and origin of every file above
      - ``make handoff``
@@ -186,24 +194,24 @@ Checks of the views
      - every boundary slack of two abutted instances with the Liberty
        views within 10 ps of flat timing with the final netlist and SPEF,
        at SS, TT and FF
-     - 0 of 1,512 boundary slacks beyond, worst 0.96 ps (run r26)
+     - 0 of 1,512 boundary slacks beyond (run r31)
    * - ``make pin-match``
      - the pin-order file against the abstract, and every east stream and
        sideband pin against its west twin
      - 649 signal pins and 84 pin pairs, no fault (``make pin-match``)
    * - block sign-off
      - the whole sign-off run of ``hydra_sme``
-     - ``SIGNOFF PASS``, 29 checks (run r26)
+     - ``SIGNOFF PASS``, 28 checks with the record written (run r31)
    * - pair sign-off
      - the whole sign-off run of ``hydra_pair`` on the block's abstract,
        Liberty views and GDS
-     - ``SIGNOFF OPEN`` with 28 checks passed (run r26). The pair's port
-       budgets are open (design review, DR-13), and flat timing stands in
-       (``make flat-pair``, every endpoint passes, run r26)
+     - ``SIGNOFF OPEN`` (run r31). The pair's port budgets are open
+       (design review, DR-13), and flat timing stands in (``make
+       flat-pair``, every endpoint passes, run r31)
    * - ``make check-final``
      - clock trees, scan shift through all eight chains and reset from an
        unknown state on the final netlist
-     - pass (run r26)
+     - pass (run r31)
 
 Each result names the run on which the check passed, or the target that
 prints it for the views in the folder. A rebuilt layout must pass the
@@ -265,28 +273,28 @@ layout whose views ``make handoff`` packs.
 corner  clock    mean (ps)  insertion   skew (ps) registers
                             (ps)
 ======= ======== ========== =========== ========= =================
-SS      core_clk 240.0      274.2       26.4      18,177
-SS      lite_clk 255.4      276.6       2.5       104
-TT      core_clk 185.8      210.4       18.0      18,177
-TT      lite_clk 197.3      212.6       3.2       104
-FF      core_clk 157.0      178.9       16.7      18,177
-FF      lite_clk 167.1      180.9       4.6       104
+SS      core_clk 223.6      258.9       29.9      16,648
+SS      lite_clk 235.8      255.8       4.1       104
+TT      core_clk 173.7      200.1       22.1      16,648
+TT      lite_clk 182.4      196.3       2.8       104
+FF      core_clk 147.6      169.5       19.6      16,648
+FF      lite_clk 154.4      167.2       4.5       104
 ======= ======== ========== =========== ========= =================
 
-The skew across both clocks is 30.3 ps at SS, 21.6 ps at TT and 19.7 ps at
-FF, and lite_clk's mean lies 15.4, 11.5 and 10.1 ps after core_clk's (``make
-clock-tree``, run r26). The limits are 350 ps of insertion and 80 ps of
+The skew across both clocks is 29.9 ps at SS, 22.1 ps at TT and 19.6 ps at
+FF, and lite_clk's mean lies 12.2, 8.7 and 6.8 ps after core_clk's (``make
+clock-tree``, run r31). The limits are 350 ps of insertion and 80 ps of
 skew.
 
 Each SRAM macro clock pin is driven by a clock gate of its own
 (``ICGx8DC_ASAP7_75t_L``), which the select of that macro port enables. On
 purpose, each pin is clocked ahead of the registers that drive the macro's
-inputs. At SS the gates take 35.4 to 41.2 ps, and each pin arrives 30.0 to
-44.1 ps before the earliest of its input registers. With the macro pins
-counted, the insertion of both clocks is 276.6, 212.6 and 180.9 ps and
-their skew 67.6, 52.7 and 47.2 ps at SS, TT and FF (``make clock-tree``, run
-r26). The six flip-flops of the reset synchronizers that clear at once are
-also clocked ahead on purpose. They lie 21 to 22 ps (core_clk) and 47 ps
+inputs. At SS the gates take 36.3 to 42.7 ps, and each pin arrives 28.1 to
+55.4 ps before the earliest of its input registers. With the macro pins
+counted, the insertion of both clocks is 258.9, 200.1 and 169.5 ps and
+their skew 72.9, 62.4 and 60.1 ps at SS, TT and FF (``make clock-tree``, run
+r31). The six flip-flops of the reset synchronizers that clear at once are
+also clocked ahead on purpose. They lie 11 to 34 ps (core_clk) and 49 ps
 (lite_clk) before the mean at SS and are not in the table.
 
 Port budgets
@@ -380,17 +388,16 @@ The static IR-drop limit of 3% per rail is shared out between the levels:
 ====================== ======= =============================================
 grid                   limit   measured
 ====================== ======= =============================================
-block, below the bumps 2%      VSS 1.12% (7.84 mV), VDD 0.67% (4.69 mV), run r26
-level above            1%      VDD 0.29% (2.01 mV), VSS 0.22%, ``hydra_pair``, run r26
+block, below the bumps 2%      VDD 0.85% (5.94 mV), VSS 0.73% (5.08 mV), run r31
+level above            1%      VDD 0.27% (1.87 mV), VSS 0.21%, ``hydra_pair``, run r31
 ====================== ======= =============================================
 
 The block's drop was computed with the supply fed at bumps on its M9
 straps, in rows at 25, 75, 125 and 175 um above its south edge, with VDD
 and VSS alternating every 25 um along each row. Each bump is taken as three
-points 4 um apart along its strap, under a 16 um pad. The worst drop of both
-rails lies at a core_clk buffer beside the full-resolution line buffers on
-the west side, at (32.3, 133.7) um for VDD and (32.3, 133.4) um for VSS
-(run r26).
+points 4 um apart along its strap, under a 16 um pad. The worst drop of VDD
+lies at a macro clock tap buffer at (148.9, 91.5) um, and that of VSS at
+the read FIFO at (182.5, 17.7) um (run r31).
 
 ====== ======================================================
 rail   strap centres with bumps (um from the west edge)
@@ -402,22 +409,22 @@ VSS    48.28, 91.48, 156.28, 199.48, 242.68
 This bump map is an assumption of the block. A chip that feeds the block at
 other places must analyse the drop again.
 
-On the testbench's workload at TT the block draws 35.96 mW in release 1.1
-(run r26), against 61.76 mW in release 1.0.1 (run r24). In release 1.1 each
-macro clock pin toggles only in the cycles that select its port, and each
-macro's address, write enable and write data hold their last value while
-the macro is idle:
+On the testbench's workload at TT the block draws 35.12 mW in release 1.2
+(run r31), 35.96 mW in release 1.1 (run r26) and 61.76 mW in release 1.0.1
+(run r24). Since release 1.1 each macro clock pin toggles only in the cycles
+that select its port; release 1.2 drops the registers that held the
+macros' inputs while idle, which saved nothing, and has fewer cells:
 
-============================== ============ ============
-part                           1.0.1 (r24)  1.1 (r26)
-============================== ============ ============
-macros, Liberty                29.85 mW     3.82 mW
-macros, requirements' estimate 17.80 mW     17.80 mW
-clock tree                     4.63 mW      4.85 mW
-registers                      6.79 mW      6.82 mW
-logic                          2.69 mW      2.67 mW
-block                          61.76 mW     35.96 mW
-============================== ============ ============
+============================== ============ ============ ============
+part                           1.0.1 (r24)  1.1 (r26)    1.2 (r31)
+============================== ============ ============ ============
+macros, Liberty                29.85 mW     3.82 mW      3.82 mW
+macros, requirements' estimate 17.80 mW     17.80 mW     17.80 mW
+clock tree                     4.63 mW      4.85 mW      4.51 mW
+registers                      6.79 mW      6.82 mW      6.53 mW
+logic                          2.69 mW      2.67 mW      2.47 mW
+block                          61.76 mW     35.96 mW     35.12 mW
+============================== ============ ============ ============
 
 The sign-off adds the requirements' estimates for IR analysis (1.8 mW a
 line buffer, 3.0 mW a region macro, 1.0 mW the FIFO) to each macro's
@@ -430,6 +437,27 @@ in 2.9% and each FIFO port in 37.6%; the FIFO's two clock pins draw
 macro's figures, and ``runs/macro_power_r25.rst`` records them for run r25,
 whose layout release 1.1 keeps. All macro figures are estimates: the views
 are typical only.
+
+Registers
+---------
+
+From release 1.2 a flip-flop may store the complement of its register's
+RTL value, where that saves the inverter behind the scan flip-flop's only
+output. 5,544 of the 16,758 flip-flops do so, and synthesis removed 292
+constant registers and merged 98 with their equals. The register record
+``hydra_sme.registers.tsv`` gives, for every register bit of the RTL, its
+fate (``kept``, ``merged`` or ``removed``, with the constant or the twin),
+the flip-flop instance, the pin that the netlist reads (QN), and the
+polarity at that pin: ``inverted`` where the flip-flop stores the RTL value,
+``same`` where it stores the complement.
+
+An equivalence run that pairs registers by name must take the record's
+polarity, or it will find those flip-flops inverted. A scan pattern that
+loads or reads a state of the RTL, such as a configuration register, must
+go through the record, since a chain shifts what the flip-flops store. The
+registers within two gates of an output port, and those that a macro input
+reads directly, store their RTL values, so clock-to-output, the Liberty
+views and the hold paths across the pair's seam are as in release 1.1.
 
 Resets
 ------
@@ -470,7 +498,7 @@ the first rising edge that comes at least this bound after it.
 The block's constraints keep 70 ps of each reset bound for the level
 above, and time the rest from the block's reset pin, with a
 BUFx2_ASAP7_75t_L driving the pin and 5 fF on each output. The block
-meets it with 17.0 ps to spare at SS (its sign-off, run r26). The share
+meets it with 16.6 ps to spare at SS (``make reset-budget``, run r31). The share
 covers the level above's part of the path: from its reset port to the
 block's pin, and from the block's output pin to its own output port.
 
@@ -478,14 +506,14 @@ In the pair each reset port drives one BUFx12f for each instance, beside
 the port, and each branch runs 145 um to the instance pin on wide wires
 (0.16 um on M6 and M7, 0.12 um on M4 and M5). Every output leaves through
 a BUFx6f. With the block's Liberty view at SS, the pair's part of the
-worst path takes 66.8 ps of the 70 ps: 45.9 ps to the instance pin and
-20.8 ps from the instance's output pin to the port (``make reset-budget``,
-``runs/reset_budget_r26.rst``, run r26). Inside the pair the block's path
-takes 7.2 ps more than alone at its first buffer, on the slower edge of the branch, and
-8.7 ps less at its output buffer, which drives the pair's buffer instead of
-5 fF. Flat timing meets the bound by 25.5 ps at SS (``make flat-pair``, run
-r26), and the pair's sign-off reads it at +16.6 ps with the block's Liberty
-view (run r26). That sign-off figure is low, since its extraction takes the
+worst path takes 66.96 ps of the 70 ps: 46.14 ps to the instance pin and
+20.82 ps from the instance's output pin to the port (``make reset-budget``,
+``runs/reset_budget_r31.rst``, run r31). Inside the pair the block's path
+takes 5.2 ps more than alone up to its synchronizer, on the slower edge of
+the branch, and 8.6 ps less at its output buffer, which drives the pair's
+buffer instead of 5 fF. Flat timing meets the bound by 26.95 ps at SS
+(run r31), and the pair's sign-off reads it at +16.6 ps with the block's
+Liberty view (run r26). That sign-off figure is low, since its extraction takes the
 wide branches for minimum-width wires (2.0 kOhm against 0.5 kOhm for each
 branch in run r26). ``lite_rst_n`` and the AXI4-Lite ready outputs are
 bounded by a lite_clk period and meet it by more than 600 ps.
@@ -519,18 +547,20 @@ Scan
 Every flip-flop but the ten of the reset synchronizers lies on one of eight
 chains. The lengths are those of ``hydra_sme.scan_chains`` as written by
 ``make final``. ``make check-final`` shifted through all eight chains on
-run r26.
+run r31. The chains hold 1,529 flip-flops fewer than in release 1.1, the
+input-holding registers and the constant and equal registers that
+synthesis now removes, and were stitched again.
 
 ======== ======== ======== ==========
 chain    clock    length   inversions
 ======== ======== ======== ==========
-0        core_clk 2,596    2,596
-1        core_clk 2,596    2,596
-2        core_clk 2,597    2,597
-3        core_clk 2,596    2,597
-4        core_clk 2,597    2,597
-5        core_clk 2,596    2,596
-6        core_clk 2,597    2,598
+0        core_clk 2,378    2,378
+1        core_clk 2,378    2,378
+2        core_clk 2,378    2,379
+3        core_clk 2,378    2,379
+4        core_clk 2,378    2,378
+5        core_clk 2,378    2,379
+6        core_clk 2,378    2,378
 7        lite_clk 102      102
 ======== ======== ======== ==========
 
@@ -542,7 +572,9 @@ The value at ``scan_out`` therefore depends on the chain's length and the
 inversions along it. Each chain in the file starts with a line ``chain N
 length L inversions I``, followed by one line for each flip-flop from
 ``scan_in`` to ``scan_out``, with its instance name and the number of
-inversions from ``scan_in`` up to and including it.
+inversions from ``scan_in`` up to and including it. A chain shifts what the
+flip-flops store, which for some registers is the complement of their RTL
+value (section Registers).
 
 In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 100 MHz, the shift-mode period of the constraints (10,000 ps). Every port

@@ -40,7 +40,8 @@ select it: the ten pins are the six line buffers, the two region macros and
 the FIFO's write and read ports. The gates pass the clock on ``scan_en`` in
 shift mode, as every other gate does; the macros' contents are not part of
 the scan test. Register banks keep their clocks as released (section
-Release 1.1).
+Release 1.1). The registers that release 1.1 added in front of the macros,
+with their 15 gates, are gone again in release 1.2.
 
 Timing budgets
 --------------
@@ -127,17 +128,14 @@ is 128 pixels of 16 bits, eight 256-bit words. The FIFO entry holds one
 read's destination, fractions and beat layout. The macros' area is
 14,294 um2.
 
-Since release 1.1 every macro's address, write enable and write data change
-only in a cycle that selects the macro, and hold their last value
-otherwise. Each line buffer has its own address, write enable and write
-data registers, loaded only for the cycle that selects it; each region
-macro has its own write data register, loaded with the completed word for
-a write to it, and its address and write enable hold their last value
-through a register and a select on its chip enable; the FIFO's addresses
-and write data hold the same way on its write and read enables. A macro's
-read data already hold while it is not selected, so the gated clock changes
-no value that the logic reads, and no macro's contents, read data or
-timing change.
+Release 1.1 gave every macro input registers of its own, loaded only in a
+cycle that selected the macro, so that the inputs held their last value
+while it was idle. The macros' input power was 0.007 mW with and without
+them (power by macro, runs r24 and r25), so release 1.2 removes them, and
+the macros take their address, write enable and write data from the
+shared registers of release 1.0.1 again. A macro's read data hold while it
+is not selected, so its gated clock changes no value that the logic reads,
+and no macro's contents, read data or timing change.
 
 Floorplan
 ---------
@@ -195,66 +193,66 @@ cells, with the buffers that layout adds, come nearest 50,000. The first
 synthesis counted 84,813 cells at 16 hypotheses and 70,433 at 8, so
 ``N_HYP`` is 8.
 
-The synthesized block of release 1.0.1 has 69,943 cells, 17,032 registers
-and 24,910.8 um2 of area, of which 14,034.6 um2 are the nine macros (``make
-unit-size``, run r21); the table below gives it by unit. Release 1.1 adds
-the registers that hold the macros' inputs, 1,296 of them in the line
-buffer, the region and the warp, and their clock gates: 72,623 cells with
-18,287 registers at synthesis and 85,661 placed cells (sign-off of run r25,
-``runs/seventh_signoff.rst``). The tables of this section are release
-1.0.1's.
-Each combinational cell is counted with the unit whose register and macro
-inputs its cone reaches, or the unit with the most of them where it reaches
-several.
+The synthesized block of release 1.2 has 66,739 cells, 16,758 registers
+and 24,608.1 um2 of area, of which 14,034.6 um2 are the nine macros (``make
+unit-size``, run r31); the table below gives it by unit. Release 1.0.1's
+synthesis had 69,943 cells and 17,032 registers with every register
+storing its RTL value, and release 1.1's 72,623 cells and 18,287 registers
+with the input-holding registers. Each combinational cell is counted with
+the unit whose register and macro inputs its cone reaches, or the unit
+with the most of them where it reaches several.
 
 ===================== ========= ================ ======= ======= =========== ===========
 unit                  registers output inverters other   all     cell area   macro area
                                                  cells   cells   (um2)       (um2)
 ===================== ========= ================ ======= ======= =========== ===========
-reset synchronizers          10                8       5      23         4.3         0.0
-u_stream_port               188              184     123     495        74.4         0.0
-u_csr                     1,134              898     757   2,789       465.2         0.0
-u_backend_ctrl              100               83      90     273        41.8         0.0
-u_line_buffer             1,218              289     770   2,277       463.6     8,255.6
-u_window                    754              749   1,582   3,085       474.3         0.0
-u_hessian                 1,816              927  10,560  13,303     1,863.1         0.0
-u_peak_list               5,485            1,119   8,200  14,804     2,643.8         0.0
-u_pairing                 2,186            1,253   4,937   8,376     1,285.2         0.0
-u_tracker                 2,195            1,794  13,101  17,090     2,432.4         0.0
-u_warp                      916              569   2,894   4,379       645.7       275.2
-u_region                    696              645   1,017   2,358       355.0     5,503.8
-u_axi_port                  334              213      96     643       123.8         0.0
+reset synchronizers          10                8       6      24         4.3         0.0
+u_stream_port               188              144     121     453        72.3         0.0
+u_csr                     1,133              220     767   2,120       436.0         0.0
+u_backend_ctrl              100               48      86     234        39.3         0.0
+u_line_buffer             1,218              292     735   2,245       468.5     8,255.6
+u_window                    747              616   1,595   2,958       464.2         0.0
+u_hessian                 1,786              697   9,782  12,265     1,770.5         0.0
+u_peak_list               5,411            1,273   7,932  14,616     2,604.5         0.0
+u_pairing                 2,184            1,253   4,941   8,378     1,281.4         0.0
+u_tracker                 2,053            1,380  12,919  16,352     2,331.8         0.0
+u_warp                      899              368   2,846   4,113       622.9       275.2
+u_region                    695              447   1,140   2,282       351.4     5,503.8
+u_axi_port                  334              216     101     651       122.5         0.0
 port logic                    0                0      48      48         3.8         0.0
-total                    17,032            8,731  44,180  69,943    10,876.2    14,034.6
+total                    16,758            6,962  43,019  66,739    10,573.5    14,034.6
 ===================== ========= ================ ======= ======= =========== ===========
 
-"Other cells" include the macros and the 275 clock gates. The output
+"Other cells" include the macros and the 285 clock gates. The output
 inverters follow registers whose true value the logic reads: ASAP7's scan
-flip-flops have only an inverted output, and synthesis keeps each
-register's polarity.
+flip-flops have only an inverted output. Synthesis stores the complement
+of 5,544 registers where that saves the inverter, and removes 274 constant
+or equal registers (section Release 1.2).
 
-Layout adds cells at each stage (``make layout-cells``, run r21). The final
-layout holds 79,743 standard cells without taps, fill and macros.
+Layout adds cells at each stage (``make layout-cells``, run r31). The
+final layout holds 74,651 standard cells without taps, fill and macros.
 
 ================================ ======== ============
 kind                             cells    area (um2)
 ================================ ======== ============
-logic from synthesis               42,362      5,297.3
-register output inverters           8,145        365.2
-registers and clock gates          17,307      6,281.1
-clock tree                          1,038        268.9
-port buffers                          590         43.0
-setup and slew repair               6,919        603.3
-hold cells                          3,015        254.4
-taps and ties                       6,755        202.3
+logic from synthesis               41,873      5,216.2
+register output inverters           6,623        307.2
+registers and clock gates          17,043      6,189.2
+clock tree                            995        258.0
+port buffers                          593         43.2
+setup and slew repair               4,311        419.0
+hold cells                          3,000        250.7
+taps and ties                       6,601        195.6
 ================================ ======== ============
 
-Placement adds 6,062 repair buffers and removes 1,554 logic cells, the
-clock tree stage adds the trees, the port buffers, 3,066 repair buffers
-(1,753 removed) and 1,905 hold cells, and global routing 1,105 more hold
-cells. The repair on extracted wires adds none. Of the hold cells 2,073
-serve register data inputs, 368 scan inputs, 389 logic inputs, 184 macro
-inputs and one scan_en.
+Placement adds 3,991 repair cells and removes 832 logic cells; the clock
+tree stage adds the trees, the port buffers and 1,425 hold cells; global
+routing 1,432 more hold cells and 717 repair cells, and the repair on
+extracted wires 144 hold cells. Of the hold cells 1,432 serve register
+data inputs straight from a register, 690 come straight from input ports
+(436 of them from ``m_axi_rdata``), 368 serve scan inputs, 192 the
+AXI4-Lite inputs and 2 the macro inputs. The tables of release 1.1 are in
+``runs/eighth_signoff.rst``.
 
 Most hold cells once served scan inputs. A scan input is driven by the
 flip-flop before it in the chain, so its hold slack is set by the skew
@@ -278,12 +276,12 @@ placed cells              86,035        81,858        79,743
 utilization, final        54.4%         53.6%         53.4%
 ========================= ============= ============= =============
 
-The function needs 69,943 cells at synthesis with eight hypotheses, of
-which 8,731 are register output inverters and 17,032 are registers, and
+The function needs 66,739 cells at synthesis with eight hypotheses, of
+which 6,962 are register output inverters and 16,758 are registers, and
 layout adds clock trees, repair and hold cells. The planned size is
 therefore about 80,000 placed cells, the figure that the README's row
-reads against, beside the requirements' estimate of 50,000. No logic was
-added or removed to change the count.
+reads against, beside the requirements' estimate of 50,000; release 1.2
+places 74,651. No logic was added or removed to change the count.
 
 The outline was sized from the first synthesis. The standard cells took
 10,682 um2 then. With 0.073 um2 more for each of the 17,032 scan
@@ -357,3 +355,63 @@ first target: the estimate alone is 17.80 mW, and the macros' Liberty
 leakage of 1.16 mW comes on top of it. The block's target falls with it,
 since the standard cells would have to draw at most 9.3 mW. The runs and
 the attempts are in ``runs/seventh_signoff.rst`` and ``runs/release.rst``.
+
+Release 1.2: area recovery
+--------------------------
+
+Release 1.1 places 85,661 cells, 13,908 um2 of standard cells with taps,
+in the outline fixed at RTL freeze. Four kinds of cell serve no function
+of their own, or more than their function needs: the 1,296 registers that
+hold the macros' inputs while idle, which save nothing (section Memories);
+8,767 register output inverters, since synthesis keeps every register's
+polarity and ASAP7's scan flip-flops have only an inverted output; 4,515
+hold cells, after release 1.1 raised the hold repair margin for every
+endpoint to lift the AXI4-Lite inputs at FF; and 7,689 setup and slew
+repair cells, 3,266 of them on the tree of ``scan_en``
+(``runs/eighth_signoff.rst``).
+
+================================== ================== ===========================================
+change                             where              effect
+================================== ================== ===========================================
+the input-holding registers, their line_buffer,       the macros take their inputs from release
+gates and muxes are removed; the   region, warp       1.0.1's shared registers; their clock pins
+ten macro clock gates stay                            still toggle only when selected
+a register may store the           synthesis          register output inverters fall from 8,883
+complement of its RTL value                           to 6,962 at synthesis
+registers read directly by a macro synthesis          no macro input loses its inverter, so the
+input, and registers at the output                    macros' 50 ps hold takes no new delay cells,
+ports, keep their polarity                            and the ports' timing stays as released
+release 1.0.1's hold repair        flow               release 1.1's margin raise is undone; the
+margins, with 7 ps at global route                    AXI4-Lite inputs get their margin alone
+and 6 ps in the ECO for the
+AXI4-Lite inputs
+no setup repair from ``scan_en``   layout             the largest cause of repair buffers goes;
+in the layout's view               constraints        sign-off holds ``scan_en`` in both modes
+================================== ================== ===========================================
+
+A register that stores its complement clears to one where its RTL value
+clears to zero, so its synchronous reset takes an OR in place of an AND.
+Removing an inverter between two registers, or between a register and a
+macro input, shortens that path's hold slack by one inverter's delay. The
+registers that a macro input reads through buffers and inverters alone are
+therefore named to synthesis, vector by vector, and keep their polarity.
+Naming also the registers of direct paths that took hold cells saved fewer
+hold cells' area than the logic it cost, so those keep the polarity that
+synthesis chose. The registers that drive output ports keep release 1.1's
+polarity and inverters, so clock-to-output at every port, the Liberty views
+and the hold paths across the pair's seam stay as released; synthesis keeps
+them so itself, and a check after synthesis fails if one stores its
+complement.
+
+The sign-off's register-by-register comparison with the RTL cannot pair a
+complemented register, nor one whose next state reads one. Every unit is
+listed under ``[[retimed]]``, and ``make signoff`` proves the routed
+netlist, ECOs included, equal to the RTL with the equivalence tool and the
+synthesis register record (HYDRA-SME verification, section Registers that
+store their complement). A scan chain shifts what the flip-flops store, so
+a pattern that loads or reads a state of the RTL goes through the register
+record, which is handed off with the netlist.
+
+Nothing changes at the block's ports or in the testbench, and no macro's
+contents, read data or timing change. The outline stays as fixed at RTL
+freeze, so the final utilization falls with the area.

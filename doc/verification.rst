@@ -40,8 +40,9 @@ registers       reset values, strobes, W1C, SLVERR, channel orders, settings
                 written in mid-frame
 =============== ==============================================================
 
-The sign-off command's function checks pass in release 1.1's release run
-r26 (commit c5a22d5), as in the work tree's run r25: all twelve runs,
+The sign-off command's function checks pass on release 1.2's layout in the
+work tree's run r31 (commit 2f7785a) with the same figures as in release
+1.1's release run r26 (commit c5a22d5) and the work tree's run r25: all twelve runs,
 99.5% of lines and 99.0% of branches covered, and 30 of 30 mutants caught over all modules and
 19 of 20 in control logic; they passed in the release run r22 (commit
 5ef143b) with 29 of 30 and 19 of 20. The control survivor cannot change an
@@ -50,8 +51,13 @@ in the first cycle of reset, whose readers are reset by the same signal. In
 runs r25 and r26 the mutant check set aside 24 mutants by its rule that each changes
 only a RAM's idle pins, unused reads or the order of words, or scan mode,
 and drew others in their place; mutants of release 1.1's holding logic,
-which change only what a macro sees while it is not selected, are of that
-kind, and the released testbench cannot see them at any output.
+which change only what a macro sees while it is not selected, were of that
+kind, and the released testbench could not see them at any output. Release
+1.2 removes that logic. The rtl check of run r31 rests on its random runs
+for the modules under ``[[retimed]]`` and notes 392 outputs and macro
+inputs behind them that never changed in its random cycles; the proof of
+the routed netlist (section Registers that store their complement) covers
+them.
 
 Pair testbench runs
 -------------------
@@ -158,13 +164,63 @@ Each was seen to fail once on a bad input.
      - release 1.0.1's run (r24) with the FIFO's write clock taken out of
        the activity; a report without the figure ``macro_power_mw``
 
+   * - ``tools/equiv_result.py`` (``make equiv``, ``make equiv-final``)
+     - the equivalence proof's verdict equivalent, every compare point
+       compared, and every flip-flop of the proved netlist a kept bit of the
+       synthesis register record and the reverse
+     - a copy of the report with the verdict NO_ANSWER and exit code 2; a
+       copy of the register record without one kept register
+   * - ``tools/output_polarity.py`` (``make synth``)
+     - every register within two gates of an output port stores its RTL
+       value
+     - a copy of the register record with one stream data register marked
+       as complemented
+   * - ``tools/macro_polarity.py`` (``make synth``)
+     - every register that a macro input reads through buffers and
+       inverters alone stores its RTL value
+     - the netlist of run r27, built without naming them: 380 such
+       registers stored the complement
+   * - ``flow/cts.tcl`` (``make cts``)
+     - every AXI4 output that the core reset reaches has a cell of its
+       reset path moved beside its pin
+     - run r28 with the output gates required as well: ``m_axi_rready``
+       and ``m_axi_bready``, whose gates also feed the block's own logic
+   * - ``scripts/layout_cells.py`` (``make layout-cells``)
+     - cells that layout adds, by kind, stage and cause, reconciled with
+       each stage's log
+     - a copy of the final DEF cut to 90 MB; a clock tree log cut before
+       its hold repair
+
+Registers that store their complement
+-------------------------------------
+
+From release 1.2 synthesis may store the complement of a register's RTL
+value where that saves the inverter behind the scan flip-flop's only
+output, and the register record gives each register's polarity. The
+sign-off's rtl check pairs registers with the RTL's by their next state,
+so it cannot pair a complemented register, nor a register whose next
+state reads one. Every unit but the reset synchronizers, and the four
+registers that the check names by the nets between units (``peak_count``,
+``pair_count``, ``frame_index``, ``full_column_valid``), are therefore
+listed under ``[[retimed]]`` in ``signoff/hydra_sme.toml``, each with its
+reason, and rest there on the check's random runs. For them the proof
+stands: ``make equiv-final``, a step of ``make signoff``, proves the routed
+netlist, ECOs included, equal to the RTL with the equivalence tool, the
+synthesis stages and the register record, and fails on anything short of
+a full proof (run r31: 2,709 compare points, 16,758 flip-flops, 5,544 of
+them storing the complement). CI proves the placed netlist the same way
+(``make equiv``). The sign-off's own equiv check compares the final
+netlist with the synthesized one, whose registers have the same polarity,
+register by register.
+
 Where each check runs
 ---------------------
 
 CI runs the function checks, the four-state reset simulation, the checks
 of the placed design and its floorplan, equivalence of the placed netlist
-and the early sign-off of both levels. Gate-level simulation, equivalence
-of the final netlist, the crossing check and every layout check run in the
+and the early sign-off of both levels. Equivalence of the routed netlist
+with the RTL (``make equiv-final``), gate-level simulation, equivalence
+of the final netlist with the synthesized one, the crossing check and every layout check run in the
 whole sign-off of ``make signoff``, with the project's checks of the final
 layout (``make check-final``, ``make pin-match``, ``make liberty-accuracy``,
 ``make flat-pair`` and ``make reset-budget``). The reset scheme's protection against a partly

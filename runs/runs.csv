@@ -42,3 +42,10 @@ r25,ce493d4,signoff (hydra_sme),8,85661,28201.9,54.9,17.0,0.0,8.7,,0,release 1.1
 r25-pair,ce493d4,signoff (hydra_pair),8,,,,-293.2,,-293.4,,0,pair on r25's block with its router's marked net routed again: SIGNOFF OPEN 27 checks passed (record written); only the two tool rows are open; IR VDD 0.29% VSS 0.22%; mutants 29 of 30 and 20 of 20; make handoff in the work tree: 13 views
 r26-release,c5a22d5,signoff (make signoff from a clean checkout),8,85661,28201.9,54.9,17.0,0.0,8.7,,0,release 1.1: 8 of 9 steps pass in 94 min; SIGNOFF PASS hydra_sme with 29 checks and the record; final DEF identical to r25; 35.96 mW (macros 21.62; standard cells 14.34); check-final pin-match liberty-accuracy (worst 0.96 ps) flat-pair (setup +16.1 ps SS; hold +9.0 ps FF) and reset-budget (pair's part 66.76 ps) pass; make handoff passes (13 views); signoff run --release on the same layout: SIGNOFF PASS 29 checks in 28 min; --record after it wrote signoff.csv unchanged
 r26-pair,c5a22d5,signoff (hydra_pair),8,,,90.2,-293.2,,-293.4,,0,release 1.1: SIGNOFF OPEN hydra_pair with 28 checks passed and the record; only the two tool rows are open; IR VDD 0.29% VSS 0.22%; 72.04 mW; mutants 29 of 30 and 20 of 20
+r27,-,final (hydra_sme),8,80182,,,6.8,,8.6,,,release 1.2 first layout: input-holding registers removed; free register polarity; release 1.0.1's hold margins with 7 and 6 ps for the AXI4-Lite inputs; 4438 hold cells of which 978 on macro inputs read straight from QN; 7220 repair cells; routed figures before the ECO; work tree between commits ff274e2 and 81fd762
+r28,-,final (hydra_sme),8,77171,12867.3,52.9,11.8,0.0,8.4,,,registers read directly by a macro input keep their polarity (544 named); the reset's AXI4 gates found by their paths; 3478 hold cells (15 on macro inputs); 6901 repair cells; partial sign-off (placement slack electrical rtl equiv size): rtl fails on 14730 registers whose next state differs from the RTL's; work tree of commits up to f5dc87e without 6a6dd6f
+r29,-,final (hydra_sme),8,78014,,,6.5,,7.4,,,r28 with the 432 complemented registers of direct paths with hold cells kept in their polarity: 3128 hold cells but 1757 more logic cells; not taken; work tree; routed figures before the ECO
+r30,1c7c5b5,final (hydra_sme),8,74814,12686.3,52.5,16.4,0.0,8.5,,,r28 with no setup repair from scan_en in the layout's constraints: 4491 repair cells (6901 in r28); 3012 hold cells; partial sign-off (placement slack electrical clocks) passes; check-final fails: skew with the macro clock pins 85.1 ps at SS; a whole run with --record was stopped for r31
+r30-tree,-,final (hydra_sme),8,74734,,,18.5,,6.5,,,r30 without hold repair at the tree stage: 3016 hold cells and 4293 repair cells; not taken; work tree; routed figures before the ECO
+r31,2f7785a,signoff (hydra_sme),8,74651,12692.9,52.5,16.1,0.0,5.1,,0,release 1.2 layout in the work tree: r30 with the macro clock pins settled after hanging; whole sign-off with --record SIGNOFF PASS 28 checks (rtl 50 min with the retimed modules); 35.12 mW (macros 21.62; standard cells 13.51); IR 0.85% VDD 0.73% VSS; 3000 hold cells (2 on macro inputs); 4311 repair cells; equiv-final pass (2709 points; 16758 flip-flops; 5544 complemented); check-final pass (skew 72.9 ps with the macro pins; pins 28 to 55 ps ahead); pin-match liberty-accuracy flat-pair (setup +3.7 ps SS; hold +8.5 ps FF) and reset-budget (pair's part 66.96 ps) pass
+r31-pair,2f7785a,signoff (hydra_pair),8,,128.6,,-272.7,,-289.5,,0,pair on r31's block: SIGNOFF OPEN 27 checks passed (record written); only the two tool rows are open; IR VDD 0.27% VSS 0.21%; 70.36 mW; mutants 30 of 30 and 20 of 20

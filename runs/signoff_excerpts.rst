@@ -1,6 +1,49 @@
 Sign-off excerpts
 =================
 
+Release 1.2 in the work tree
+----------------------------
+
+Lines of the sign-off command's reports from run r31 (commit 2f7785a),
+release 1.2's layout in the work tree; no release run of release 1.2 has
+been made.
+
+Block, whole run with ``--record``::
+
+    PASS  bench        16 of 16 items passed, 107 s
+    PASS  crossings    3 of 3 items passed, 186 s
+    PASS  equiv        6 of 6 items passed, 240 s
+    PASS  coverage     3 of 3 items passed, 248 s
+    PASS  lvs          7 of 7 items passed, 654 s
+    PASS  electrical   13 of 13 items passed, 1016 s
+    PASS  slack        42 of 42 items passed, 1020 s
+    PASS  power        4 of 4 items passed, 1096 s
+    PASS  mutants      2 of 2 items passed, 1293 s
+    PASS  drc          3 of 3 items passed, 1334 s
+    PASS  gatesim      24 of 24 items passed, 1404 s
+    PASS  ir           2 of 2 items passed, 1544 s
+    PASS  routing      6 of 6 items passed, 1778 s
+    PASS  clocks       16 of 16 items passed, 1823 s
+    PASS  rtl          7 of 7 items passed, 3025 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hydra_sme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Block, worst slacks, IR drop and power::
+
+    output_setup/func/SS: 0.016059 ns (at least 0), core_rst_n to m_axi_rready
+    setup/func/SS: 0.028279 ns (at least 0), u_hessian.u_full.weight[2][2]$_DFF_P_/QN to u_hessian.u_full.y_sum[16]$_DFF_P_/D
+    hold/func/SS: 0.016092 ns (at least 0), scan_in[7] to u_csr.u_lite_slave.req_wdata[11]$_DFF_P_/SI
+    hold/func/FF: 0.005104 ns (at least 0), scan_in[7] to u_csr.u_lite_slave.req_wdata[11]$_DFF_P_/SI
+    setup/shift/SS: 5.6205 ns (at least 0), s_axil_awvalid to u_csr.u_lite_slave.arready$_DFF_P_/D
+    hold/shift/FF: 0.005104 ns (at least 0), scan_in[7] to u_csr.u_lite_slave.req_wdata[11]$_DFF_P_/SI
+    drop/VDD: 0.84814 % (at most 2), 5.94 mV at clock_tap6720 (148.932, 91.53)
+    drop/VSS: 0.72557 % (at most 2), 5.08 mV at u_warp.u_fifo_ram.u_macro (182.488, 17.664)
+    total: 35.12 mW on the run test=workload, mode func, corner TT
+
+Routed netlist against the RTL (``make equiv-final``)::
+
+    equivalence: pass, 2709 compare points, 16758 flip-flops paired with the register record, 5544 of them storing the complement
+
 Release 1.1
 -----------
 

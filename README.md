@@ -11,90 +11,98 @@ times: two abutted instances for each plane of a biplane C-arm.
 
 ![hydra_sme after routing](doc/images/hydra_sme_final.png)
 
-*hydra_sme after routing (`make picture-final` on run r25, whose final
-DEF the release run r26 rebuilt byte for byte): six
+*hydra_sme after routing (`make picture-final` on run r31, release 1.2's
+layout in the work tree): six
 line-buffer SRAMs and the two region SRAMs along the north edge, the read
 FIFO on the south edge beside the AXI4 pins, stream pins mirrored on the
 west and east edges, AXI4-Lite, clocks and scan on the north edge.*
 
 ## Status
 
-Release 1.1, a power recovery, is commit c5a22d5, the current release.
-Each macro clock pin has a clock gate of its own, and each macro's inputs
-hold their last value while it is idle (implementation plan, Release 1.1).
-Its release run r26 ran `make signoff` and `make handoff` from a clean
-checkout of that commit, and `signoff run signoff/hydra_sme.toml
---release` on the same layout (`runs/release.rst`). The figures below
-come from run r26 unless named. Release 1.0.1 is commit 5faa64c (run
-r24).
+Release 1.2, an area recovery, is prepared in the work tree and is **not
+yet released**: no `make signoff` of a clean checkout has run on it. It
+removes the registers that release 1.1 put in front of the macros, lets
+synthesis store a register's complement where that saves an inverter, and
+places hold and repair cells only where their cause needs them
+(implementation plan, Release 1.2; `runs/eighth_signoff.rst`). The figures
+below come from the work tree's run r31 (commit 2f7785a) unless named.
+Release 1.1, a power recovery, is commit c5a22d5 (release run r26), the
+current release; release 1.0.1 is commit 5faa64c (run r24).
 
-| power on the workload, TT | release 1.0.1 (run r24) | release 1.1 (run r26) | target |
+| figure | release 1.1 (run r26) | release 1.2 (run r31) | target of release 1.2 |
 |---|---|---|---|
-| block (`power_mw`) | 61.76 mW | 35.96 mW | at most 30.9 mW: **missed** |
-| nine macros (`macro_power_mw`) | 47.65 mW | 21.62 mW | at most 17.8 mW: **missed** |
-| of which the requirements' estimate, added by the sign-off | 17.80 mW | 17.80 mW | |
-| of which the macros' Liberty power | 29.85 mW | 3.82 mW | |
-| standard cells | 14.11 mW | 14.34 mW (best attempt 14.15 mW, run r25-gated) | at most 14.11 mW: **missed** |
+| placed cells | 85,661 | 74,651 | at most 75,000 |
+| standard-cell area, sign-off (without the 186.3 um2 of taps) | 13,908.2 um2 | 12,692.9 um2 | at most 13,000 um2 |
+| final utilization (the outline was sized for 53%) | 54.9% | 52.5% | outline unchanged |
+| hold cells | 4,515 | 3,000 | at most 3,015 |
+| block power (`power_mw`) | 35.96 mW | 35.12 mW | at most 35.96 mW |
+| standard cells (`power_mw` less `macro_power_mw`) | 14.34 mW | 13.51 mW | at most 14.11 mW |
+| nine macros (`macro_power_mw`) | 21.62 mW | 21.62 mW | |
+
+| power on the workload, TT | release 1.0.1 (run r24) | release 1.1 (run r26) | release 1.2 (run r31) | target of release 1.1 |
+|---|---|---|---|---|
+| block (`power_mw`) | 61.76 mW | 35.96 mW | 35.12 mW | at most 30.9 mW: **missed** |
+| nine macros (`macro_power_mw`) | 47.65 mW | 21.62 mW | 21.62 mW | at most 17.8 mW: **missed** |
+| of which the requirements' estimate, added by the sign-off | 17.80 mW | 17.80 mW | 17.80 mW | |
+| standard cells | 14.11 mW | 14.34 mW | 13.51 mW | at most 14.11 mW: met in release 1.2 |
 
 The sign-off adds the requirements' IR estimates for the macros, 17.8 mW
-in all, to their Liberty power, so the macros' target cannot be met by any
-design and the block's needs standard cells of 9.3 mW; `signoff/pending`
-lists the locked limit as misstating the requirements. Without the
-estimate the block draws 18.16 mW. The standard cells stay 0.23 mW over
-release 1.0.1's after three attempts (`runs/seventh_signoff.rst`): the
-1,296 registers that hold the macros' inputs and the clock tree that
-reaches them in the macro channels.
+in all, to their Liberty power, so release 1.1's macro target cannot be
+met by any design and its block target needs standard cells of 9.3 mW;
+`signoff/pending` lists the locked limit as misstating the requirements.
 
-`hydra_sme` is **signed off** on run r26. The whole sign-off run in `make
-signoff` ends in `SIGNOFF PASS` with 29 checks passed and none open, its
-record check among them, and `signoff run signoff/hydra_sme.toml
---release` on the same layout ends in `SIGNOFF PASS` with the same 29.
-A further run with `--record` wrote `runs/signoff.csv` again, unchanged.
-The project's own checks of the
-final layout pass: clock trees with each macro clock pin against its input
-registers, scan shift through all eight chains, four-state reset,
-utilization and SLVT share, pin match, the Liberty views' accuracy and the
-reset budget. `make handoff` packs 13 views of that layout.
+`hydra_sme` is **signed off** as release 1.1 on run r26. On release 1.2's
+layout the whole sign-off run with `--record` (run r31, work tree) ends in
+`SIGNOFF PASS` with 28 checks passed and renewed `runs/signoff.csv`, and
+`make signoff`'s proof of the routed netlist against the RTL
+(`make equiv-final`) passes. The project's own checks of that layout pass:
+clock trees with each macro clock pin against its input registers, scan
+shift through all eight chains, four-state reset, utilization and SLVT
+share, pin match, the Liberty views' accuracy, flat timing of the pair and
+the reset budget.
 
 `hydra_pair` (596.916 x 199.260 um) is **not signed off**. Its whole
-sign-off run in run r26 ends in `SIGNOFF OPEN` with 28 checks passed and
-only the slack check open. Its failing items are the output setup items
-of mode func and the input hold items of both modes, at every corner; two
-rows of `signoff/pending` list them as a fault of the command: the pair's
-port budgets count from the clock port instead of the mean register
-arrival (design review DR-13). Flat timing of both instances (`make
-flat-pair`) stands in and passes every endpoint in func and shift at SS,
-TT and FF. `signoff run signoff/hydra_pair.toml --release` cannot pass
+sign-off run ends in `SIGNOFF OPEN` with only the slack check open (run r26
+on release 1.1; run r31 on release 1.2, with `--record`, 27 checks passed
+and 70.36 mW against 72.04 mW). Its failing items are the
+output setup items of mode func and the input hold items of both modes, at
+every corner; two rows of `signoff/pending` list them as a fault of the
+command: the pair's port budgets count from the clock port instead of the
+mean register arrival (design review DR-13). Flat timing of both instances
+(`make flat-pair`) stands in and passes every endpoint in func and shift at
+SS, TT and FF. `signoff run signoff/hydra_pair.toml --release` cannot pass
 while those rows are open.
 
 RTL freeze is declared at commit 1f12639, with a die of 289.818 x 181.980
-um and a core of 287.658 x 179.820 um (implementation plan, Size); release
-1.1 is the one RTL change after freeze, for the reason of the block's
-sign-off power report.
+um and a core of 287.658 x 179.820 um (implementation plan, Size). Release
+1.1 changed the RTL after freeze for the reason of the block's sign-off
+power report, and release 1.2 takes that change out again for the reason of
+release 1.1's power report by macro. The table gives release 1.2's figures
+(run r31, work tree).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | pixel rate | at least 266.6 Mpixel/s | 266.67 Mpixel/s | sign-off bench, workload run |
 | stream pass-through | at most 4 cycles | 3 cycles | sign-off bench |
 | region write-back after last pixel | at most 40,000 cycles | 18,858 cycles | sign-off bench |
-| setup at SS, 937.5 ps, 28 ps uncertainty, 5% OCV | release 1.1: at least +10 ps | +17.0 ps, both modes | sign-off |
-| hold at SS, TT and FF, 8 ps uncertainty | release 1.1: at least +5 ps | +8.7 ps at FF, worst of all corners and both modes | sign-off |
-| SLVT share | at most 35% of cells | 19.7% final | `make check-final` |
-| starting utilization | 53% | 54.9% final | `make check-final` |
-| placed cells | about 50,000 (plan corrected to about 80,000, implementation plan, Size) | 85,661 final (N_HYP = 8) | sign-off placement |
-| insertion delay, both clocks | at most 350 ps | 274.2 ps core_clk, 276.6 ps lite_clk at SS (276.6 ps with the macro pins counted) | `make clock-tree` |
-| clock skew | within 80 ps | 30.3 ps across both clocks at SS; 67.6 ps with the macro pins, which stand 30 to 44 ps ahead of their input registers | `make clock-tree` |
-| static IR drop in the block | at most 2% per rail | VSS 1.12%, VDD 0.67% | sign-off |
-| static IR drop in the pair | at most 1% per rail | VDD 0.29%, VSS 0.22% | pair sign-off |
+| setup at SS, 937.5 ps, 28 ps uncertainty, 5% OCV | at least +10 ps | +16.1 ps, both modes | sign-off |
+| hold at SS, TT and FF, 8 ps uncertainty | at least +5 ps | +5.1 ps at FF, worst of all corners and both modes | sign-off |
+| SLVT share | at most 35% of cells | 21.7% final | `make check-final` |
+| starting utilization | 53% | 52.5% final | `make check-final` |
+| placed cells | about 50,000 (plan corrected to about 80,000, implementation plan, Size); release 1.2: at most 75,000 | 74,651 final (N_HYP = 8) | sign-off placement |
+| insertion delay, both clocks | at most 350 ps | 258.9 ps core_clk, 255.8 ps lite_clk at SS (258.9 ps with the macro pins counted) | `make clock-tree` |
+| clock skew | within 80 ps | 29.9 ps across both clocks at SS; 72.9 ps with the macro pins, which stand 28 to 55 ps ahead of their input registers | `make clock-tree` |
+| static IR drop in the block | at most 2% per rail | VDD 0.85%, VSS 0.73% | sign-off |
+| static IR drop in the pair | at most 1% per rail | VDD 0.27%, VSS 0.21% | pair sign-off |
 | DRC and LVS | no marker beyond a stock block's | 0 markers, LVS clean, both levels | sign-off |
 | Liberty boundary timing against extracted | within 10 ps | 0 of 1,512 boundary paths beyond | `make liberty-accuracy` |
 | east pins mirror west pins, pin-order file | same offset, layer, order | 84 of 84 pairs, 649 pins as in the pin-order file | `make pin-match` |
-| pair timing, flat, every endpoint | slack at least 0 | setup +16.1 ps at SS, hold +9.0 ps at FF | `make flat-pair` |
-| reset assertion, pair's part of the bound | at most the block's share, 70 ps | 66.8 ps at SS (Liberty view); flat slack +25.5 ps | `make reset-budget` |
-| pair port budgets | from the block's register clock arrival | sign-off: -293 ps output setup, -293 ps input hold at SS, counted from the clock port (tool fault) | pair sign-off |
+| pair timing, flat, every endpoint | slack at least 0 | setup +3.7 ps at SS, hold +8.5 ps at FF | `make flat-pair` |
+| reset assertion, pair's part of the bound | at most the block's share, 70 ps | 66.96 ps at SS (Liberty view); flat slack +26.95 ps | `make reset-budget` |
+| pair port budgets | from the block's register clock arrival | sign-off: -273 ps output setup, -289 ps input hold at SS, counted from the clock port (tool fault) | pair sign-off |
 | coverage of lines and branches | at least 90% | 99.5% and 99.0% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| pair mutants caught | 85% of 30, 70% of 20 | 29 of 30 (one more proved equivalent), 20 of 20 | pair sign-off |
+| pair mutants caught | 85% of 30, 70% of 20 | 30 of 30 (one more proved equivalent), 20 of 20 | pair sign-off |
 
 The IR figure rests on an assumed bump map (integration notes, Power), and
 every figure that involves the SRAMs is an estimate, since their timing
@@ -111,7 +119,8 @@ timing before release 1.0.1).
 `make handoff` builds `build/handoff/hydra_sme` from the signed-off
 layout: the GDS, the LEF abstract, Liberty views at SS, TT and FF, the
 final netlist, SPEF for each corner, standalone constraints for modes
-func and shift, the pin-order file, the scan chains and a manifest. The
+func and shift, the pin-order file, the scan chains, the register record
+of synthesis and a manifest. The
 integration notes (`doc/integration.rst`) describe each view, the run
 that checked it, and what the chip must provide.
 
@@ -132,7 +141,9 @@ from a clean clone of commit 23ca493, beside a sign-off run. `.ci/run` installs 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make final` (GDS and views), `make check-final`
 (clock tree, scan shift and reset simulations of the final netlist,
-utilization and SLVT share), `make equiv`, `make measure` (utilization and
+utilization and SLVT share), `make equiv`, `make equiv-final` (the routed
+netlist against the RTL), `make synth-same` (the RTL synthesized with every
+register storing its RTL value, for comparison), `make measure` (utilization and
 SLVT share of the placed block), `make picture-final` (the picture above),
 the pair's `make pair-final`, `make pin-match`, `make liberty-accuracy`
 (flat timing of both instances against the Liberty views), `make
@@ -148,6 +159,10 @@ command on each and the project's own checks, and fails unless every level
 gives `SIGNOFF PASS` and every check passes. Release 1.1's release run
 took 94 minutes on 15 cores (run r26) and ended with 8 of 9 steps passed, the
 pair's sign-off being the one that cannot pass while its rows are open.
+On release 1.2's layout the block's whole sign-off run takes 51 minutes
+(run r31): its rtl check, which rests on random runs for the modules under
+`[[retimed]]`, ends last, after 50 minutes. `make signoff` will therefore
+take about two hours.
 Each stage saves its database under `build/` and is redone only when the
 content of its inputs changes.
 
