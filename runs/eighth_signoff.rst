@@ -211,3 +211,11 @@ the ECO. Each macro clock pin stands 28 to 55 ps ahead of its input
 registers at SS, and 2 hold cells serve macro inputs. The survivor among
 the control mutants is release 1.0.1's ``warp_start``, and no mutant was
 drawn on changed logic.
+
+On the same work-tree layout, ``signoff run signoff/hydra_sme.toml
+--release`` ended in ``SIGNOFF PASS`` with 29 checks, the record check
+among them, in 51 minutes, and ``make handoff`` packed 14 views, the
+register record among them. Neither is a release run: release 1.2's
+``make signoff`` and ``make handoff`` from a clean checkout of one commit,
+and ``--release`` on that layout, have not been run. CI (``.ci/run``) on a
+clean clone of commit fb4c766 passed 11 checks, none failed.

@@ -55,7 +55,9 @@ met by any design and its block target needs standard cells of 9.3 mW;
 layout the whole sign-off run with `--record` (run r31, work tree) ends in
 `SIGNOFF PASS` with 28 checks passed and renewed `runs/signoff.csv`, and
 `make signoff`'s proof of the routed netlist against the RTL
-(`make equiv-final`) passes. The project's own checks of that layout pass:
+(`make equiv-final`) passes. `signoff run signoff/hydra_sme.toml --release`
+on that work-tree layout ends in `SIGNOFF PASS` with 29 checks, and `make
+handoff` packs 14 views of it; neither counts as a release run. The project's own checks of that layout pass:
 clock trees with each macro clock pin against its input registers, scan
 shift through all eight chains, four-state reset, utilization and SLVT
 share, pin match, the Liberty views' accuracy, flat timing of the pair and
@@ -135,8 +137,9 @@ design, bench, coverage and mutant checks of both levels, a four-state
 reset simulation, synthesis, floorplan and global placement of
 `hydra_sme`, the checks of the placed design and its floorplan,
 equivalence of the placed netlist with the RTL, and the early sign-off of
-both levels. It ends with a line `N passed, N failed` and took 18 minutes on 15 cores
-from a clean clone of commit 23ca493, beside a sign-off run. `.ci/run` installs what it needs and calls it.
+both levels. It ends with a line `N passed, N failed` and took 34 minutes on 15 cores
+from a clean clone of commit fb4c766, at low priority beside a sign-off run
+(22 minutes for c0687f3). `.ci/run` installs what it needs and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make final` (GDS and views), `make check-final`
