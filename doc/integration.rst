@@ -7,10 +7,8 @@ biplane C-arm. The two instances of a plane are abutted east to west as in
 through it into the east instance and leaves the east instance unchanged,
 and the west instance tells the east one which stent it has taken. The
 block measures 289.818 x 181.980 um and is signed off on the release run
-r26 of release 1.1 (commit c5a22d5), the current release. This document
-describes release 1.2, whose layout the work tree's run r31 built and
-signed off, and whose release run has not yet been made; figures of
-release 1.1 are named as such. This document
+r32 of release 1.2 (commit 6e95618), the current release, which this
+document describes; figures of earlier releases are named as such. This document
 gives what the chip must provide and what it may rely on. Ports
 and registers are defined in the HYDRA-SME interface specification, and
 the function in the HYDRA-SME specification.
@@ -39,27 +37,27 @@ in the folder is committed.
    * - ``hydra_sme.gds``
      - layout merged with the kit's cells, with empty SRAM cells
      - ``make final``
-     - block and pair sign-off, run r31
+     - block and pair sign-off, run r32
    * - ``hydra_sme.lef``
      - abstract with outline, pins, M9 supply straps and obstructions
      - ``make final``
-     - ``make pin-match`` and the pair's routing, run r31
+     - ``make pin-match`` and the pair's routing, run r32
    * - ``hydra_sme_slow.lib``, ``hydra_sme_typical.lib``,
        ``hydra_sme_fast.lib``
      - timing models at SS, TT and FF, functional mode
      - ``make final``
-     - ``make liberty-accuracy``, run r31
+     - ``make liberty-accuracy``, run r32
    * - ``hydra_sme.v``
      - final netlist
      - ``make final``
      - ``make check-final`` (scan shift, reset from an unknown state),
-       run r31
+       run r32
    * - ``hydra_sme.slow.spef``, ``hydra_sme.typical.spef``,
        ``hydra_sme.fast.spef``
      - extracted parasitics
      - ``make final``
      - flat timing in ``make liberty-accuracy`` and ``make flat-pair``,
-       run r31
+       run r32
    * - ``hydra_sme_func.sdc``, ``hydra_sme_shift.sdc``
      - standalone constraints, one file for each mode
      - ``make handoff``
@@ -71,12 +69,12 @@ in the folder is committed.
    * - ``hydra_sme.scan_chains``
      - scan chain order
      - ``make final``
-     - ``make check-final`` (scan shift), run r31
+     - ``make check-final`` (scan shift), run r32
    * - ``hydra_sme.registers.tsv``
      - register record: the fate of every register bit of the RTL and the
        polarity that its flip-flop stores (section Registers)
      - ``make synth``
-     - ``make equiv-final``, run r31
+     - ``make equiv-final``, run r32
    * - ``MANIFEST``
      - size, SHA-256 and origin of every file above
      - ``make handoff``
@@ -194,24 +192,25 @@ Checks of the views
      - every boundary slack of two abutted instances with the Liberty
        views within 10 ps of flat timing with the final netlist and SPEF,
        at SS, TT and FF
-     - 0 of 1,512 boundary slacks beyond (run r31)
+     - 0 of 1,512 boundary slacks beyond (run r32)
    * - ``make pin-match``
      - the pin-order file against the abstract, and every east stream and
        sideband pin against its west twin
      - 649 signal pins and 84 pin pairs, no fault (``make pin-match``)
    * - block sign-off
      - the whole sign-off run of ``hydra_sme``
-     - ``SIGNOFF PASS``, 28 checks with the record written (run r31)
+     - ``SIGNOFF PASS``, 29 checks with the record compared, in ``make
+       signoff`` and with ``--release`` (run r32)
    * - pair sign-off
      - the whole sign-off run of ``hydra_pair`` on the block's abstract,
        Liberty views and GDS
-     - ``SIGNOFF OPEN`` (run r31). The pair's port budgets are open
+     - ``SIGNOFF OPEN`` (run r32). The pair's port budgets are open
        (design review, DR-13), and flat timing stands in (``make
-       flat-pair``, every endpoint passes, run r31)
+       flat-pair``, every endpoint passes, run r32)
    * - ``make check-final``
      - clock trees, scan shift through all eight chains and reset from an
        unknown state on the final netlist
-     - pass (run r31)
+     - pass (run r32)
 
 Each result names the run on which the check passed, or the target that
 prints it for the views in the folder. A rebuilt layout must pass the
@@ -283,7 +282,7 @@ FF      lite_clk 154.4      167.2       4.5       104
 
 The skew across both clocks is 29.9 ps at SS, 22.1 ps at TT and 19.6 ps at
 FF, and lite_clk's mean lies 12.2, 8.7 and 6.8 ps after core_clk's (``make
-clock-tree``, run r31). The limits are 350 ps of insertion and 80 ps of
+clock-tree``, run r32). The limits are 350 ps of insertion and 80 ps of
 skew.
 
 Each SRAM macro clock pin is driven by a clock gate of its own
@@ -293,7 +292,7 @@ inputs. At SS the gates take 36.3 to 42.7 ps, and each pin arrives 28.1 to
 55.4 ps before the earliest of its input registers. With the macro pins
 counted, the insertion of both clocks is 258.9, 200.1 and 169.5 ps and
 their skew 72.9, 62.4 and 60.1 ps at SS, TT and FF (``make clock-tree``, run
-r31). The six flip-flops of the reset synchronizers that clear at once are
+r32). The six flip-flops of the reset synchronizers that clear at once are
 also clocked ahead on purpose. They lie 11 to 34 ps (core_clk) and 49 ps
 (lite_clk) before the mean at SS and are not in the table.
 
@@ -388,8 +387,8 @@ The static IR-drop limit of 3% per rail is shared out between the levels:
 ====================== ======= =============================================
 grid                   limit   measured
 ====================== ======= =============================================
-block, below the bumps 2%      VDD 0.85% (5.94 mV), VSS 0.73% (5.08 mV), run r31
-level above            1%      VDD 0.27% (1.87 mV), VSS 0.21%, ``hydra_pair``, run r31
+block, below the bumps 2%      VDD 0.85% (5.94 mV), VSS 0.73% (5.08 mV), run r32
+level above            1%      VDD 0.27% (1.87 mV), VSS 0.21%, ``hydra_pair``, run r32
 ====================== ======= =============================================
 
 The block's drop was computed with the supply fed at bumps on its M9
@@ -397,7 +396,7 @@ straps, in rows at 25, 75, 125 and 175 um above its south edge, with VDD
 and VSS alternating every 25 um along each row. Each bump is taken as three
 points 4 um apart along its strap, under a 16 um pad. The worst drop of VDD
 lies at a macro clock tap buffer at (148.9, 91.5) um, and that of VSS at
-the read FIFO at (182.5, 17.7) um (run r31).
+the read FIFO at (182.5, 17.7) um (run r32).
 
 ====== ======================================================
 rail   strap centres with bumps (um from the west edge)
@@ -410,13 +409,13 @@ This bump map is an assumption of the block. A chip that feeds the block at
 other places must analyse the drop again.
 
 On the testbench's workload at TT the block draws 35.12 mW in release 1.2
-(run r31), 35.96 mW in release 1.1 (run r26) and 61.76 mW in release 1.0.1
+(run r32), 35.96 mW in release 1.1 (run r26) and 61.76 mW in release 1.0.1
 (run r24). Since release 1.1 each macro clock pin toggles only in the cycles
 that select its port; release 1.2 drops the registers that held the
 macros' inputs while idle, which saved nothing, and has fewer cells:
 
 ============================== ============ ============ ============
-part                           1.0.1 (r24)  1.1 (r26)    1.2 (r31)
+part                           1.0.1 (r24)  1.1 (r26)    1.2 (r32)
 ============================== ============ ============ ============
 macros, Liberty                29.85 mW     3.82 mW      3.82 mW
 macros, requirements' estimate 17.80 mW     17.80 mW     17.80 mW
@@ -498,7 +497,7 @@ the first rising edge that comes at least this bound after it.
 The block's constraints keep 70 ps of each reset bound for the level
 above, and time the rest from the block's reset pin, with a
 BUFx2_ASAP7_75t_L driving the pin and 5 fF on each output. The block
-meets it with 16.6 ps to spare at SS (``make reset-budget``, run r31). The share
+meets it with 16.6 ps to spare at SS (``make reset-budget``, run r32). The share
 covers the level above's part of the path: from its reset port to the
 block's pin, and from the block's output pin to its own output port.
 
@@ -508,11 +507,11 @@ the port, and each branch runs 145 um to the instance pin on wide wires
 a BUFx6f. With the block's Liberty view at SS, the pair's part of the
 worst path takes 66.96 ps of the 70 ps: 46.14 ps to the instance pin and
 20.82 ps from the instance's output pin to the port (``make reset-budget``,
-``runs/reset_budget_r31.rst``, run r31). Inside the pair the block's path
+``runs/reset_budget_r31.rst``, which run r32 wrote again unchanged). Inside the pair the block's path
 takes 5.2 ps more than alone up to its synchronizer, on the slower edge of
 the branch, and 8.6 ps less at its output buffer, which drives the pair's
 buffer instead of 5 fF. Flat timing meets the bound by 26.95 ps at SS
-(run r31), and the pair's sign-off reads it at +16.6 ps with the block's
+(run r32), and the pair's sign-off reads it at +16.6 ps with the block's
 Liberty view (run r26). That sign-off figure is low, since its extraction takes the
 wide branches for minimum-width wires (2.0 kOhm against 0.5 kOhm for each
 branch in run r26). ``lite_rst_n`` and the AXI4-Lite ready outputs are
@@ -547,7 +546,7 @@ Scan
 Every flip-flop but the ten of the reset synchronizers lies on one of eight
 chains. The lengths are those of ``hydra_sme.scan_chains`` as written by
 ``make final``. ``make check-final`` shifted through all eight chains on
-run r31. The chains hold 1,529 flip-flops fewer than in release 1.1, the
+run r32. The chains hold 1,529 flip-flops fewer than in release 1.1, the
 input-holding registers and the constant and equal registers that
 synthesis now removes, and were stitched again.
 

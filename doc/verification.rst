@@ -40,8 +40,9 @@ registers       reset values, strobes, W1C, SLVERR, channel orders, settings
                 written in mid-frame
 =============== ==============================================================
 
-The sign-off command's function checks pass on release 1.2's layout in the
-work tree's run r31 (commit 2f7785a) with the same figures as in release
+The sign-off command's function checks pass on release 1.2's layout in its
+release run r32 (commit 6e95618) and the work tree's run r31 (commit
+2f7785a) with the same figures as in release
 1.1's release run r26 (commit c5a22d5) and the work tree's run r25: all twelve runs,
 99.5% of lines and 99.0% of branches covered, and 30 of 30 mutants caught over all modules and
 19 of 20 in control logic; they passed in the release run r22 (commit
@@ -53,7 +54,7 @@ only a RAM's idle pins, unused reads or the order of words, or scan mode,
 and drew others in their place; mutants of release 1.1's holding logic,
 which change only what a macro sees while it is not selected, were of that
 kind, and the released testbench could not see them at any output. Release
-1.2 removes that logic. The rtl check of run r31 rests on its random runs
+1.2 removes that logic. The rtl check of runs r31 and r32 rests on its random runs
 for the modules under ``[[retimed]]`` and notes 392 outputs and macro
 inputs behind them that never changed in its random cycles; the proof of
 the routed netlist (section Registers that store their complement) covers
@@ -207,7 +208,7 @@ reason, and rest there on the check's random runs. For them the proof
 stands: ``make equiv-final``, a step of ``make signoff``, proves the routed
 netlist, ECOs included, equal to the RTL with the equivalence tool, the
 synthesis stages and the register record, and fails on anything short of
-a full proof (run r31: 2,709 compare points, 16,758 flip-flops, 5,544 of
+a full proof (runs r31 and r32: 2,709 compare points, 16,758 flip-flops, 5,544 of
 them storing the complement). CI proves the placed netlist the same way
 (``make equiv``). The sign-off's own equiv check compares the final
 netlist with the synthesized one, whose registers have the same polarity,

@@ -215,7 +215,7 @@ drawn on changed logic.
 On the same work-tree layout, ``signoff run signoff/hydra_sme.toml
 --release`` ended in ``SIGNOFF PASS`` with 29 checks, the record check
 among them, in 51 minutes, and ``make handoff`` packed 14 views, the
-register record among them. Neither is a release run: release 1.2's
-``make signoff`` and ``make handoff`` from a clean checkout of one commit,
-and ``--release`` on that layout, have not been run. CI (``.ci/run``) on a
-clean clone of commit fb4c766 passed 11 checks, none failed.
+register record among them. Neither is a release run. CI (``.ci/run``)
+on a clean clone of commit fb4c766 passed 11 checks, none failed. The
+release run r32, from a clean checkout of commit 6e95618, rebuilt this
+layout and signed it off (``release.rst``, Release 1.2).

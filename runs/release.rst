@@ -1,3 +1,176 @@
+Release 1.2
+===========
+
+Run r32 of ``runs.csv``: ``make signoff`` on a clean checkout of commit
+6e95618, with an empty build folder, on 15 cores at 8 threads, and ``make
+handoff`` in the same checkout, started once ``make signoff`` had built the
+final layout. Release 1.2 is an area recovery: it removes the registers
+that release 1.1 put in front of the macros, lets synthesis store a
+register's complement where that saves an inverter, and places hold and
+repair cells only where their cause needs them (implementation plan,
+Release 1.2; ``eighth_signoff.rst``). The run rebuilt both levels from the
+RTL, and every stage gave the same results as the work tree's run r31: the
+block's final DEF and netlist are the same files, the merged GDS differs
+only in the dates of its library and cell records, and the block's
+sign-off figures agree with ``signoff.csv``, so its record check passed.
+
+``make signoff`` took 109 minutes and passed 9 of its 10 steps::
+
+    == equiv-final         equivalence: pass, 2709 compare points, 16758 flip-flops paired with the register record, 5544 of them storing the complement
+    == check-final         clock tree check: pass; SCAN PASS: 19536 checks
+    == signoff-block       SIGNOFF PASS hydra_sme: 29 passed
+    == pin-match           PASS pin match: 84 pin pairs, 649 signal pins, 0 faults
+    == liberty-accuracy    PASS liberty accuracy: 1512 boundary slacks compared, 0 faults
+    == flat-pair           PASS flat pair timing: 6 sessions, every slack at least 0
+    == reset-budget        PASS reset budget: the pair's part 66.96 ps within 70.0 ps
+    == signoff-pair        SIGNOFF OPEN hydra_pair (not signed off): 28 passed; open: slack
+    1 of 10 steps failed
+
+The failed step is the pair's sign-off, as in releases 1.0.1 and 1.1. Its
+only open check is the slack check, 27 of 36 items passed, and its failing
+items are exactly those that the two ``tool:`` rows of ``signoff/pending``
+name, tried again with the sign-off command at version 1.6d: output setup
+in func (-273 ps at SS, -127 ps at TT, -51 ps at FF) and input hold in
+func and shift (-289, -224 and -189 ps), each counted from the pair's
+clock port. The pair's record check passed (15 of 15), its static IR drop
+is 0.27% on VDD and 0.21% on VSS, it draws 70.36 mW on its workload, and
+its mutants were all caught (30 of 30 and 20 of 20).
+
+Flat timing of the pair, worst over every endpoint:
+
+====== ======== ============ ==========
+mode   corner   setup (ps)   hold (ps)
+====== ======== ============ ==========
+func   SS       +3.7         +25.0
+func   TT       +91.3        +14.2
+func   FF       +138.3       +8.5
+shift  SS       +3,959.4     +25.0
+shift  TT       +4,518.8     +14.2
+shift  FF       +4,787.0     +8.5
+====== ======== ============ ==========
+
+The run's ``make reset-budget`` wrote the same table, file for file, as
+run r31's, ``reset_budget_r31.rst``.
+
+``make handoff`` took 41 minutes, beside the block's sign-off, and ended
+with::
+
+    PASS hand-off: 14 views in build/handoff/hydra_sme, commit 6e9561876931, layout 284fd9d8d9eb
+
+``signoff run signoff/hydra_sme.toml --release`` then ran in the same
+checkout on the same layout, in 44 minutes, and ended with::
+
+    PASS  rtl          7 of 7 items passed, 2685 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hydra_sme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report is marked as a release run, and its figures are those of the
+block's run in ``make signoff``. The row of ``signoff/pending`` on the
+locked macro power estimates stands for no failing item, so the release
+run found nothing open.
+
+Before and after
+----------------
+
+Release 1.1 is run r26, release 1.2 run r32. ``make layout-cells`` gives
+the cells of each final layout; registers count with the clock gates, and
+the sign-off's placed cells are the layout's cells less the floorplan's
+6,390 taps and 7 cells that it does not count.
+
+========================== ======= ========== ======= ========== =====================================
+kind                       cells,  area (um2) cells,  area (um2) cause of the change
+                           1.1     1.1        1.2     1.2
+========================== ======= ========== ======= ========== =====================================
+logic from synthesis        44,059    5,418.7  41,873    5,216.2 the holding registers' muxes and
+                                                                 gates removed
+register output inverters    8,767      390.9   6,623      307.2 5,544 registers store their
+                                                                 complement
+registers and clock gates   18,590    6,750.1  17,043    6,189.2 1,296 holding registers removed;
+                                                                 constant and equal registers merged
+clock tree                   1,080      281.1     995      258.0 fewer registers in the macro channels
+port buffers                   594       43.3     593       43.2
+setup and slew repair        7,689      642.0   4,311      419.0 no setup repair from ``scan_en``
+hold cells                   4,515      366.0   3,000      250.7 release 1.0.1's margins; AXI4-Lite
+                                                                 inputs 7 and 6 ps
+taps and ties                6,755      202.3   6,601      195.6
+placed cells (sign-off)     85,661             74,651            target at most 75,000
+========================== ======= ========== ======= ========== =====================================
+
+Hold cells by endpoint class (the margins of release 1.1's stages were 5,
+7, 6 and 6 ps at the tree, global route, functional ECO and shift ECO;
+release 1.2's are 5, 5, 3 and 0 ps, with 7 ps at global route and 6 ps in
+the functional ECO for the AXI4-Lite inputs):
+
+================================= ========= =========
+class                             1.1 (r26) 1.2 (r32)
+================================= ========= =========
+register data, direct             1,579     1,432
+input ports, direct               841       690
+scan data (shift)                 464       368
+register data, through logic      231       229
+AXI4-Lite inputs, direct          140       120
+AXI4-Lite inputs, through logic   62        72
+logic inputs                      1,078     68
+macro inputs, direct              105       2
+others                            15        19
+total                             4,515     3,000
+================================= ========= =========
+
+Release 1.2's others are 11 cells on other input ports through logic and 8
+that serve register data and scan data at once.
+
+Setup and slew repair cells by cause:
+
+======================================== ========= =========
+cause                                    1.1 (r26) 1.2 (r32)
+======================================== ========= =========
+timing-driven placement's design repair  2,667     2,519
+setup (buffers)                          4,189     970
+setup (rebuilt logic)                    800       780
+slew                                     33        42
+total                                    7,689     4,311
+======================================== ========= =========
+
+The tree of ``scan_en`` carried 3,266 repair buffers in release 1.1 and
+386 in release 1.2.
+
+================================= ================= ================= =====================
+figure                            1.1 (r26)         1.2 (r32)         target of 1.2
+================================= ================= ================= =====================
+standard-cell area, sign-off      13,908.2 um2      12,692.9 um2      at most 13,000 um2
+with taps                         14,094.5 um2      12,879.2 um2
+utilization, final                54.9%             52.5%             outline unchanged
+block power (power_mw)            35.96 mW          35.12 mW          at most 35.96 mW
+standard cells                    14.34 mW          13.51 mW          at most 14.11 mW
+nine macros (macro_power_mw)      21.62 mW          21.62 mW
+setup at SS, both modes           +17.0 ps          +16.1 ps          at least +10 ps
+hold, worst corner and mode       +8.7 ps (FF)      +5.1 ps (FF)      at least +5 ps
+static IR drop, block             VDD 0.67%,        VDD 0.85%,        2%
+                                  VSS 1.12%         VSS 0.73%
+static IR drop, pair              VDD 0.29%,        VDD 0.27%,        1%
+                                  VSS 0.22%         VSS 0.21%
+SLVT share, final                 19.7%             21.7%             at most 35%
+insertion at SS, core_clk         274.2 ps          258.9 ps          at most 350 ps
+and lite_clk                      276.6 ps          255.8 ps
+skew at SS, both clocks           30.3 ps           29.9 ps           80 ps
+skew at SS with the macro pins    67.6 ps           72.9 ps           80 ps
+hold cells on macro inputs        106               2
+scan shift checks                 21,288            19,536
+Liberty views against flat        1.0 ps            0 of 1,512 beyond 10 ps
+flat pair, setup SS / hold FF     +16.1 / +9.0 ps   +3.7 / +8.5 ps    0
+reset, the pair's part at SS      66.76 ps          66.96 ps          70 ps
+pair power (power_mw)             72.04 mW          70.36 mW
+mutants caught, block             30 of 30,         30 of 30,         85% of 30,
+                                  19 of 20          19 of 20          70% of 20
+================================= ================= ================= =====================
+
+Every target of release 1.2 is met. Hold at FF meets +5 ps by 0.1 ps, on
+the path from ``scan_in[7]`` into chain 7's first scan input, and flat
+setup of the pair at SS fell to +3.7 ps, on ``m_axi_arready`` into the
+AXI4 read address skid register through the pair's input buffer; both
+stand as noted in ``eighth_signoff.rst``.
+
 Release 1.1
 ===========
 

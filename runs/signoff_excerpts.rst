@@ -1,12 +1,72 @@
 Sign-off excerpts
 =================
 
+Release 1.2
+-----------
+
+Lines of the sign-off command's reports from the release run r32 (commit
+6e95618, release 1.2). The block's whole run is the one of ``signoff run
+signoff/hydra_sme.toml --release``; its figures and verdict are those of the
+block's run in ``make signoff`` and of the work tree's run r31.
+
+Block, whole run with ``--release``::
+
+    PASS  bench        16 of 16 items passed, 84 s
+    PASS  crossings    3 of 3 items passed, 155 s
+    PASS  equiv        6 of 6 items passed, 197 s
+    PASS  coverage     3 of 3 items passed, 205 s
+    PASS  lvs          7 of 7 items passed, 469 s
+    PASS  electrical   13 of 13 items passed, 738 s
+    PASS  slack        42 of 42 items passed, 742 s
+    PASS  mutants      2 of 2 items passed, 989 s
+    PASS  drc          3 of 3 items passed, 1108 s
+    PASS  gatesim      24 of 24 items passed, 1142 s
+    PASS  power        4 of 4 items passed, 1159 s
+    PASS  clocks       16 of 16 items passed, 1455 s
+    PASS  ir           2 of 2 items passed, 1468 s
+    PASS  routing      6 of 6 items passed, 1596 s
+    PASS  rtl          7 of 7 items passed, 2685 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hydra_sme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Block, worst slacks, IR drop and power::
+
+    output_setup/func/SS: 0.016059 ns (at least 0), core_rst_n to m_axi_rready
+    setup/func/SS: 0.028279 ns (at least 0), u_hessian.u_full.weight[2][2]$_DFF_P_/QN to u_hessian.u_full.y_sum[16]$_DFF_P_/D
+    hold/func/SS: 0.016092 ns (at least 0), scan_in[7] to u_csr.u_lite_slave.req_wdata[11]$_DFF_P_/SI
+    hold/func/FF: 0.005104 ns (at least 0), scan_in[7] to u_csr.u_lite_slave.req_wdata[11]$_DFF_P_/SI
+    setup/shift/SS: 5.6205 ns (at least 0), s_axil_awvalid to u_csr.u_lite_slave.arready$_DFF_P_/D
+    hold/shift/FF: 0.005104 ns (at least 0), scan_in[7] to u_csr.u_lite_slave.req_wdata[11]$_DFF_P_/SI
+    drop/VDD: 0.84814 % (at most 2), 5.94 mV at clock_tap6720 (148.932, 91.53)
+    drop/VSS: 0.72557 % (at most 2), 5.08 mV at u_warp.u_fifo_ram.u_macro (182.488, 17.664)
+    total: 35.12 mW on the run test=workload, mode func, corner TT
+
+Routed netlist against the RTL (``make equiv-final`` in ``make signoff``)::
+
+    equivalence: pass, 2709 compare points, 16758 flip-flops paired with the register record, 5544 of them storing the complement
+
+Pair, whole run in ``make signoff``::
+
+    OPEN  slack        27 of 36 items passed, 34 s
+    PASS  ir           2 of 2 items passed, 681 s
+    PASS  mutants      2 of 2 items passed, 720 s
+    PASS  lvs          7 of 7 items passed, 966 s
+    PASS  drc          3 of 3 items passed, 1435 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF OPEN hydra_pair (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, goals, faults
+
+Pair, the items open under its two ``tool:`` rows, at SS::
+
+    output_setup/func/SS: -0.27271 ns (at least 0), u_west/m_axi_wdata[103] to west_m_axi_wdata[103]; 472 of 554 endpoints miss, by 95.95 ns in all
+    hold/func/SS: -0.28948 ns (at least 0), west_scan_in[7] to u_west/scan_in[7]; 466 of 550 endpoints miss, by 108 ns in all
+    hold/shift/SS: -0.28948 ns (at least 0), west_scan_in[7] to u_west/scan_in[7]; 466 of 550 endpoints miss, by 108 ns in all
+
 Release 1.2 in the work tree
 ----------------------------
 
 Lines of the sign-off command's reports from run r31 (commit 2f7785a),
-release 1.2's layout in the work tree; no release run of release 1.2 has
-been made.
+release 1.2's layout in the work tree, before its release run r32.
 
 Block, whole run with ``--record``::
 

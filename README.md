@@ -12,24 +12,28 @@ times: two abutted instances for each plane of a biplane C-arm.
 ![hydra_sme after routing](doc/images/hydra_sme_final.png)
 
 *hydra_sme after routing (`make picture-final` on run r31, release 1.2's
-layout in the work tree): six
+layout in the work tree, which the release run r32 rebuilt as the same
+DEF): six
 line-buffer SRAMs and the two region SRAMs along the north edge, the read
 FIFO on the south edge beside the AXI4 pins, stream pins mirrored on the
 west and east edges, AXI4-Lite, clocks and scan on the north edge.*
 
 ## Status
 
-Release 1.2, an area recovery, is prepared in the work tree and is **not
-yet released**: no `make signoff` of a clean checkout has run on it. It
-removes the registers that release 1.1 put in front of the macros, lets
-synthesis store a register's complement where that saves an inverter, and
-places hold and repair cells only where their cause needs them
-(implementation plan, Release 1.2; `runs/eighth_signoff.rst`). The figures
-below come from the work tree's run r31 (commit 2f7785a) unless named.
-Release 1.1, a power recovery, is commit c5a22d5 (release run r26), the
-current release; release 1.0.1 is commit 5faa64c (run r24).
+Release 1.2, an area recovery, is commit 6e95618, released by run r32:
+`make signoff` and `make handoff` on a clean checkout of that commit, and
+`signoff run signoff/hydra_sme.toml --release` on the layout they built
+(`runs/release.rst`, Release 1.2). It removes the registers that release
+1.1 put in front of the macros, lets synthesis store a register's
+complement where that saves an inverter, and places hold and repair cells
+only where their cause needs them (implementation plan, Release 1.2;
+`runs/eighth_signoff.rst`). The figures below come from run r32 unless
+named; r32 rebuilt the work tree's run r31 (commit 2f7785a) exactly, to the
+same final DEF and the same sign-off figures. Release 1.1, a power
+recovery, is commit c5a22d5 (release run r26); release 1.0.1 is commit
+5faa64c (run r24).
 
-| figure | release 1.1 (run r26) | release 1.2 (run r31) | target of release 1.2 |
+| figure | release 1.1 (run r26) | release 1.2 (run r32) | target of release 1.2 |
 |---|---|---|---|
 | placed cells | 85,661 | 74,651 | at most 75,000 |
 | standard-cell area, sign-off (without the 186.3 um2 of taps) | 13,908.2 um2 | 12,692.9 um2 | at most 13,000 um2 |
@@ -39,7 +43,7 @@ current release; release 1.0.1 is commit 5faa64c (run r24).
 | standard cells (`power_mw` less `macro_power_mw`) | 14.34 mW | 13.51 mW | at most 14.11 mW |
 | nine macros (`macro_power_mw`) | 21.62 mW | 21.62 mW | |
 
-| power on the workload, TT | release 1.0.1 (run r24) | release 1.1 (run r26) | release 1.2 (run r31) | target of release 1.1 |
+| power on the workload, TT | release 1.0.1 (run r24) | release 1.1 (run r26) | release 1.2 (run r32) | target of release 1.1 |
 |---|---|---|---|---|
 | block (`power_mw`) | 61.76 mW | 35.96 mW | 35.12 mW | at most 30.9 mW: **missed** |
 | nine macros (`macro_power_mw`) | 47.65 mW | 21.62 mW | 21.62 mW | at most 17.8 mW: **missed** |
@@ -51,21 +55,21 @@ in all, to their Liberty power, so release 1.1's macro target cannot be
 met by any design and its block target needs standard cells of 9.3 mW;
 `signoff/pending` lists the locked limit as misstating the requirements.
 
-`hydra_sme` is **signed off** as release 1.1 on run r26. On release 1.2's
-layout the whole sign-off run with `--record` (run r31, work tree) ends in
-`SIGNOFF PASS` with 28 checks passed and renewed `runs/signoff.csv`, and
-`make signoff`'s proof of the routed netlist against the RTL
-(`make equiv-final`) passes. `signoff run signoff/hydra_sme.toml --release`
-on that work-tree layout ends in `SIGNOFF PASS` with 29 checks, and `make
-handoff` packs 14 views of it; neither counts as a release run. The project's own checks of that layout pass:
-clock trees with each macro clock pin against its input registers, scan
-shift through all eight chains, four-state reset, utilization and SLVT
-share, pin match, the Liberty views' accuracy, flat timing of the pair and
-the reset budget.
+`hydra_sme` is **signed off** as release 1.2 on run r32. `signoff run
+signoff/hydra_sme.toml --release` on the release layout ends in `SIGNOFF
+PASS` with 29 checks, the record compared against `runs/signoff.csv`, as
+does the block's whole run inside `make signoff`. `make signoff`'s proof of
+the routed netlist against the RTL (`make equiv-final`) passes, and `make
+handoff` packs 14 views of the layout. The project's own checks of that
+layout pass: clock trees with each macro clock pin against its input
+registers, scan shift through all eight chains, four-state reset,
+utilization and SLVT share, pin match, the Liberty views' accuracy, flat
+timing of the pair and the reset budget. Release 1.1 was signed off on
+run r26.
 
 `hydra_pair` (596.916 x 199.260 um) is **not signed off**. Its whole
 sign-off run ends in `SIGNOFF OPEN` with only the slack check open (run r26
-on release 1.1; run r31 on release 1.2, with `--record`, 27 checks passed
+on release 1.1; run r32 on release 1.2, 28 checks passed with the record,
 and 70.36 mW against 72.04 mW). Its failing items are the
 output setup items of mode func and the input hold items of both modes, at
 every corner; two rows of `signoff/pending` list them as a fault of the
@@ -80,7 +84,7 @@ um and a core of 287.658 x 179.820 um (implementation plan, Size). Release
 1.1 changed the RTL after freeze for the reason of the block's sign-off
 power report, and release 1.2 takes that change out again for the reason of
 release 1.1's power report by macro. The table gives release 1.2's figures
-(run r31, work tree).
+(release run r32).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -159,13 +163,13 @@ sign-off run), `make handoff` (the hand-off views), and
 
 which rebuilds both levels from a clean checkout to GDS, runs the sign-off
 command on each and the project's own checks, and fails unless every level
-gives `SIGNOFF PASS` and every check passes. Release 1.1's release run
-took 94 minutes on 15 cores (run r26) and ended with 8 of 9 steps passed, the
-pair's sign-off being the one that cannot pass while its rows are open.
-On release 1.2's layout the block's whole sign-off run takes 51 minutes
-(run r31): its rtl check, which rests on random runs for the modules under
-`[[retimed]]`, ends last, after 50 minutes. `make signoff` will therefore
-take about two hours.
+gives `SIGNOFF PASS` and every check passes. Release 1.2's release run
+took 109 minutes on 15 cores (run r32) and ended with 9 of 10 steps passed,
+the pair's sign-off being the one that cannot pass while its rows are open.
+Synthesis, layout, GDS and views took 5 minutes of it; the block's whole
+sign-off run took 47, most of them in its rtl check, which rests on random
+runs for the modules under `[[retimed]]` and ends last; the pair's steps
+took the rest.
 Each stage saves its database under `build/` and is redone only when the
 content of its inputs changes.
 
