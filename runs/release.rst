@@ -70,6 +70,12 @@ block's run in ``make signoff``. The row of ``signoff/pending`` on the
 locked macro power estimates stands for no failing item, so the release
 run found nothing open.
 
+A third whole run of the block, ``signoff run signoff/hydra_sme.toml
+--record`` in the same checkout (44 minutes), renewed ``signoff.csv``: it
+ended in ``SIGNOFF PASS`` with 28 checks, the record written and not
+compared, and wrote the 16 figures of run r31 again, so the file did not
+change.
+
 Before and after
 ----------------
 

@@ -50,5 +50,5 @@ r30-tree,-,final (hydra_sme),8,74734,,,18.5,,6.5,,,r30 without hold repair at th
 r31,2f7785a,signoff (hydra_sme),8,74651,12692.9,52.5,16.1,0.0,5.1,,0,release 1.2 layout in the work tree: r30 with the macro clock pins settled after hanging; whole sign-off with --record SIGNOFF PASS 28 checks (rtl 50 min with the retimed modules); 35.12 mW (macros 21.62; standard cells 13.51); IR 0.85% VDD 0.73% VSS; 3000 hold cells (2 on macro inputs); 4311 repair cells; equiv-final pass (2709 points; 16758 flip-flops; 5544 complemented); check-final pass (skew 72.9 ps with the macro pins; pins 28 to 55 ps ahead); pin-match liberty-accuracy flat-pair (setup +3.7 ps SS; hold +8.5 ps FF) and reset-budget (pair's part 66.96 ps) pass
 r31-pair,2f7785a,signoff (hydra_pair),8,,128.6,,-272.7,,-289.5,,0,pair on r31's block: SIGNOFF OPEN 27 checks passed (record written); only the two tool rows are open; IR VDD 0.27% VSS 0.21%; 70.36 mW; mutants 30 of 30 and 20 of 20
 r31-release,fb4c766,signoff --release (hydra_sme; work tree),8,74651,12692.9,52.5,16.1,0.0,5.1,,0,release 1.2 layout r31 in the work tree: signoff run --release SIGNOFF PASS 29 checks with the record in 51 min; make handoff PASS 14 views (layout c788ec72f9c9); not a release run: no clean checkout
-r32-release,6e95618,signoff (make signoff from a clean checkout),8,74651,12692.9,52.5,16.1,0.0,5.1,,0,release 1.2: 9 of 10 steps pass in 109 min; SIGNOFF PASS hydra_sme with 29 checks and the record; final DEF and netlist identical to r31 (GDS differs only in its record dates); 35.12 mW (macros 21.62; standard cells 13.51); IR 0.85% VDD 0.73% VSS; 3000 hold cells; 4311 repair cells; equiv-final pass (2709 points; 16758 flip-flops; 5544 complemented); check-final pin-match liberty-accuracy (0 of 1512 beyond) flat-pair (setup +3.7 ps SS; hold +8.5 ps FF) and reset-budget (pair's part 66.96 ps) pass; make handoff PASS 14 views (layout 284fd9d8d9eb) in 41 min; signoff run --release on the same layout: SIGNOFF PASS 29 checks in 44 min
+r32-release,6e95618,signoff (make signoff from a clean checkout),8,74651,12692.9,52.5,16.1,0.0,5.1,,0,release 1.2: 9 of 10 steps pass in 109 min; SIGNOFF PASS hydra_sme with 29 checks and the record; final DEF and netlist identical to r31 (GDS differs only in its record dates); 35.12 mW (macros 21.62; standard cells 13.51); IR 0.85% VDD 0.73% VSS; 3000 hold cells; 4311 repair cells; equiv-final pass (2709 points; 16758 flip-flops; 5544 complemented); check-final pin-match liberty-accuracy (0 of 1512 beyond) flat-pair (setup +3.7 ps SS; hold +8.5 ps FF) and reset-budget (pair's part 66.96 ps) pass; make handoff PASS 14 views (layout 284fd9d8d9eb) in 41 min; signoff run --release on the same layout: SIGNOFF PASS 29 checks in 44 min; --record after it wrote signoff.csv unchanged
 r32-pair,6e95618,signoff (hydra_pair),8,,128.6,,-272.7,,-289.5,,0,release 1.2: SIGNOFF OPEN hydra_pair with 28 checks passed and the record; only the two tool rows are open (signoff 1.6d); IR VDD 0.27% VSS 0.21%; 70.36 mW; mutants 30 of 30 and 20 of 20
