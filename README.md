@@ -141,9 +141,9 @@ design, bench, coverage and mutant checks of both levels, a four-state
 reset simulation, synthesis, floorplan and global placement of
 `hydra_sme`, the checks of the placed design and its floorplan,
 equivalence of the placed netlist with the RTL, and the early sign-off of
-both levels. It ends with a line `N passed, N failed` and took 34 minutes on 15 cores
-from a clean clone of commit fb4c766, at low priority beside a sign-off run
-(22 minutes for c0687f3). `.ci/run` installs what it needs and calls it.
+both levels. It ends with a line `N passed, N failed` and took 12 minutes on 15 cores
+from a clean clone of commit b67c6dc, with 11 passed and 0 failed. `.ci/run`
+installs what it needs and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make final` (GDS and views), `make check-final`
