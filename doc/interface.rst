@@ -191,8 +191,10 @@ Where requests meet
 
    * - requests in one cycle
      - outcome
-   * - AXI4-Lite write and read both pending
-     - the write is served first
+   * - AXI4-Lite write and read both waiting at an idle slave
+     - the read is accepted first if the last access was a write, the write first otherwise
+   * - AXI4-Lite write and read presented together to an idle slave with no request waiting
+     - the write is accepted first
    * - register write and the shadow copy
      - the copy takes the value from before the write
    * - STATUS clear and a hardware set of that bit
@@ -215,13 +217,24 @@ AXI4-Lite transfers
 
 The slave accepts the write address and the write data in either order,
 each when its ready is high, and performs the write once it has both. It
-accepts a read address when no write is pending. Each access is performed
-exactly once in the core domain, one core_clk cycle after the slave
-registers it, and the response follows within four lite_clk cycles. The
-request is handed from lite_clk to core_clk with a toggle, and the
-response back with another. While either reset is asserted, each domain's
-copy of the other domain's toggle follows the live toggle, so a reset of
-one domain alone can neither invent nor replay an access.
+offers its readies to one kind of access at a time, and accepts a read
+address only in a cycle in which it accepts no part of a write and holds
+none. A request waits from the first lite_clk edge at which its valid is
+high and it is not taken. In the cycle after an edge at which it is idle
+or becomes idle, the slave offers the read address channel if a read
+waits and either no write waits or its last access was a write, and the
+write channels otherwise. Neither kind therefore waits behind more than
+one access of the other. After a lite reset the last access counts as a
+read.
+
+The slave registers an access at the lite_clk edge at which it takes the
+last of its channels, and presents the response valid at most four
+lite_clk cycles later. Each access is performed exactly once in the core
+domain, one core_clk cycle after the slave registers it. The request is
+handed from lite_clk to core_clk with a toggle, and the response back with
+another. While either reset is asserted, each domain's copy of the other
+domain's toggle follows the live toggle, so a reset of one domain alone can
+neither invent nor replay an access.
 
 Resets
 ------

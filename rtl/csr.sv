@@ -397,7 +397,8 @@ module csr
   end
 
   // response, taken by the lite side in the cycle after the access
-  // the response is loaded with 0 while the core domain is in reset, so an access caught by a reset reads 0
+  // the response is cleared while the core domain is in reset; in function every registered access is
+  // performed before a core reset arrives, so none is answered with the cleared value
   logic response_clk;
 
   clock_gate u_response_gate (

@@ -69,25 +69,22 @@ module lite_slave (
   assign r_take = s_axil_rready & s_axil_rvalid;
 
   // access held until it is handed over
+  // the readies are offered to one kind of access at a time, so a read address is taken only while
+  // no part of a write is taken or held, and is handed over at the edge that takes it
   logic aw_held;
   logic w_held;
-  logic ar_held;
   logic [11:2] aw_address;
   logic [11:2] ar_address;
   logic in_flight;
   logic aw_have;
   logic w_have;
-  logic ar_have;
-  logic busy;
   logic write_issue;
   logic read_issue;
 
   assign aw_have = aw_held | aw_take;
   assign w_have = w_held | w_take;
-  assign ar_have = ar_held | ar_take;
-  assign busy = in_flight | bvalid | rvalid;
-  assign write_issue = aw_have & w_have & ~busy;
-  assign read_issue = ar_have & ~aw_have & ~w_have & ~busy;
+  assign write_issue = aw_have & w_have;
+  assign read_issue = ar_take;
 
   // response: the core's answer, or slverr when the core domain was in reset
   logic ack_copy;
@@ -104,44 +101,58 @@ module lite_slave (
   // next state
   logic aw_held_next;
   logic w_held_next;
-  logic ar_held_next;
   logic in_flight_next;
   logic bvalid_next;
   logic rvalid_next;
-  logic busy_next;
+  logic idle_next;
 
   assign aw_held_next = aw_have & ~write_issue;
   assign w_held_next = w_have & ~write_issue;
-  assign ar_held_next = ar_have & ~read_issue;
   assign in_flight_next = write_issue | read_issue | (in_flight & ~done);
   assign bvalid_next = (bvalid & ~b_take) | (done & req_write);
   assign rvalid_next = (rvalid & ~r_take) | (done & ~req_write);
-  assign busy_next = in_flight_next | bvalid_next | rvalid_next;
+  assign idle_next = ~(in_flight_next | bvalid_next | rvalid_next);
 
-  // the ready flops are set in reset so that the ports accept in the first cycle after it ends
+  // offer of the next cycle: a slave that holds part of a write offers only the missing part; an idle
+  // slave offers the read when a read address waits and either no write waits or the last access was
+  // a write, and the write otherwise; a write or read waits when its valid is high and not taken
+  logic write_waits;
+  logic read_alone;
+  logic read_offer;
+
+  assign write_waits = s_axil_awvalid | s_axil_wvalid;
+  assign read_alone = s_axil_arvalid & ~write_waits;
+  assign read_offer = (read_alone | (s_axil_arvalid & req_write)) & ~aw_held_next & ~w_held_next;
+
+  // the ready flops are set in reset so that the ports accept in the first cycle after it ends;
+  // the last access counts as a read there
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
-      ar_held <= 1'b0;
       in_flight <= 1'b0;
       bvalid <= 1'b0;
       rvalid <= 1'b0;
       req_toggle <= 1'b0;
-      awready <= core_up;
-      wready <= core_up;
-      arready <= core_up;
+      req_write <= 1'b0;
+      awready <= core_up & ~read_alone;
+      wready <= core_up & ~read_alone;
+      arready <= core_up & read_alone;
     end else begin
       aw_held <= aw_held_next;
       w_held <= w_held_next;
-      ar_held <= ar_held_next;
       in_flight <= in_flight_next;
       bvalid <= bvalid_next;
       rvalid <= rvalid_next;
       req_toggle <= req_toggle ^ (write_issue | read_issue);
-      awready <= core_up & ~aw_held_next & ~busy_next;
-      wready <= core_up & ~w_held_next & ~busy_next;
-      arready <= core_up & ~ar_held_next & ~aw_held_next & ~w_held_next & ~busy_next;
+      if (write_issue) begin
+        req_write <= 1'b1;
+      end else if (read_issue) begin
+        req_write <= 1'b0;
+      end
+      awready <= core_up & idle_next & ~aw_held_next & ~read_offer;
+      wready <= core_up & idle_next & ~w_held_next & ~read_offer;
+      arready <= core_up & idle_next & read_offer;
     end
   end
 
@@ -151,11 +162,6 @@ module lite_slave (
     end
     if (ar_take) begin
       ar_address <= s_axil_araddr[11:2];
-    end
-    if (write_issue) begin
-      req_write <= 1'b1;
-    end else if (read_issue) begin
-      req_write <= 1'b0;
     end
     if (done) begin
       slverr <= ~ack_seen | resp_error;

@@ -1478,6 +1478,306 @@ module hydra_tb;
     $display("CHECK test mode resets done");
   endtask
 
+  // AXI4-Lite order: every channel and response, seen at the lite_clk edges
+  bit          order_watch = 1'b0;
+  string       order_case = "";
+  longint      lite_edge = 0;
+  bit          order_address_held = 1'b0;
+  bit          order_data_held = 1'b0;
+  bit          order_last_write = 1'b0;
+  logic [11:0] order_address;
+  logic [31:0] order_data;
+  logic [3:0]  order_strobe;
+  longint      order_write_edges [$];
+  longint      order_read_edges [$];
+  logic [31:0] order_read_want [$];
+  int          read_waits = 0;
+  int          write_waits = 0;
+  bit          readies_reported = 1'b0;
+  bit          offer_reported [string];
+  bit          offer_due = 1'b0;
+  bit          offer_read;
+  string       offer_reason;
+  int          offers_both_waiting = 0;
+
+  always @(posedge lite_clk) begin
+    lite_edge++;
+    if (!order_watch) begin
+      offer_due = 1'b0;
+    end else begin
+      bit address_now, data_now, read_now, write_now, write_waiting, read_waiting;
+      longint taken;
+      logic [31:0] want;
+      address_now = s_axil_awvalid && s_axil_awready;
+      data_now = s_axil_wvalid && s_axil_wready;
+      read_now = s_axil_arvalid && s_axil_arready;
+      write_now = (order_address_held || address_now) && (order_data_held || data_now);
+      write_waiting = (s_axil_awvalid || s_axil_wvalid || order_address_held || order_data_held) && !write_now;
+      read_waiting = s_axil_arvalid && !read_now;
+
+      // readies for one kind of access
+      if (s_axil_arready && (s_axil_awready || s_axil_wready) && !readies_reported) begin
+        fail("lite readies for one kind", $sformatf("%s: arready with awready %b wready %b", order_case,
+             s_axil_awready, s_axil_wready));
+        readies_reported = 1'b1;
+      end
+
+      // offer of an idle slave, chosen from the requests waiting at the edge before; each situation is
+      // reported once a case
+      if (offer_due && !offer_reported.exists(offer_reason)
+          && (offer_read ? !(s_axil_arready && !s_axil_awready && !s_axil_wready)
+                         : !(s_axil_awready && s_axil_wready && !s_axil_arready))) begin
+        string due;
+        due = offer_read ? "the read address channel is due" : "the write channels are due";
+        fail("lite order at an idle slave",
+             $sformatf("%s: idle at lite edge %0d with %s, so %s; arready %b awready %b wready %b", order_case,
+                       lite_edge - 1, offer_reason, due, s_axil_arready, s_axil_awready, s_axil_wready));
+        offer_reported[offer_reason] = 1'b1;
+      end
+
+      // responses
+      if (s_axil_bvalid && s_axil_bready) begin
+        if (order_write_edges.size() == 0) begin
+          fail("lite order write response", {order_case, ": bvalid with no write registered"});
+        end else begin
+          taken = order_write_edges.pop_front();
+          if (lite_edge - taken > 4)
+            fail("lite order write latency",
+                 $sformatf("%s: write registered at lite edge %0d, bvalid %0d lite cycles later", order_case, taken,
+                           lite_edge - taken));
+          if (s_axil_bresp != OKAY)
+            fail("lite order write response", $sformatf("%s: bresp %0d", order_case, s_axil_bresp));
+        end
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        if (order_read_edges.size() == 0) begin
+          fail("lite order read response", {order_case, ": rvalid with no read registered"});
+        end else begin
+          taken = order_read_edges.pop_front();
+          want = order_read_want.pop_front();
+          if (lite_edge - taken > 4)
+            fail("lite order read latency",
+                 $sformatf("%s: read address taken at lite edge %0d, rvalid %0d lite cycles later", order_case, taken,
+                           lite_edge - taken));
+          if (s_axil_rresp != OKAY)
+            fail("lite order read response", $sformatf("%s: rresp %0d", order_case, s_axil_rresp));
+          if (s_axil_rdata !== want)
+            fail("lite order read data",
+                 $sformatf("%s: read %h, expected %h from the writes registered before lite edge %0d", order_case,
+                           s_axil_rdata, want, taken));
+        end
+      end
+
+      // a read address alone
+      if (read_now && (address_now || data_now))
+        fail("lite read address alone",
+             $sformatf("%s: taken at the edge that takes a write's channel (awvalid&awready %b, wvalid&wready %b)",
+                       order_case, address_now, data_now));
+      else if (read_now && (order_address_held || order_data_held))
+        fail("lite read address alone", {order_case, ": taken while the slave holds part of a write"});
+      else if (read_now && order_write_edges.size() != 0)
+        fail("lite read address alone", {order_case, ": taken before the last write's response"});
+
+      // registration; a read sees only the writes of earlier edges
+      if (read_now) begin
+        order_read_edges.push_back(lite_edge);
+        order_read_want.push_back(shadow[s_axil_araddr[7:2]] & field_mask[s_axil_araddr[7:2]]);
+        order_last_write = 1'b0;
+        if (write_waiting) write_waits++;
+        if (write_waits > 1)
+          fail("lite write waits behind at most one read", $sformatf("%s: %0d reads", order_case, write_waits));
+      end
+      if (address_now) begin
+        order_address_held = 1'b1;
+        order_address = s_axil_awaddr;
+      end
+      if (data_now) begin
+        order_data_held = 1'b1;
+        order_data = s_axil_wdata;
+        order_strobe = s_axil_wstrb;
+      end
+      if (write_now) begin
+        order_write_edges.push_back(lite_edge);
+        shadow_write(order_address, order_data, order_strobe);
+        order_address_held = 1'b0;
+        order_data_held = 1'b0;
+        order_last_write = 1'b1;
+        if (read_waiting) read_waits++;
+        if (read_waits > 1)
+          fail("lite read waits behind at most one write", $sformatf("%s: %0d writes", order_case, read_waits));
+      end
+      if (!read_waiting) read_waits = 0;
+      if (!write_waiting) write_waits = 0;
+
+      // offer due in the next cycle; the readies are registered, so it follows this edge's valids
+      offer_due = !order_address_held && !order_data_held && order_write_edges.size() == 0
+                  && order_read_edges.size() == 0;
+      if (offer_due) begin
+        offer_read = read_waiting && (!write_waiting || order_last_write);
+        if (read_waiting && write_waiting) begin
+          offers_both_waiting++;
+          offer_reason = order_last_write ? "a read and a write waiting, the last access a write"
+                                          : "a read and a write waiting, the last access a read";
+        end else if (read_waiting) begin
+          offer_reason = "a read waiting";
+        end else if (write_waiting) begin
+          offer_reason = "a write waiting";
+        end else begin
+          offer_reason = "no request waiting";
+        end
+      end
+
+      settle();
+      write_open = order_address_held || order_data_held || order_write_edges.size() != 0;
+      read_open = order_read_edges.size() != 0;
+    end
+  end
+
+  task automatic present_data(input logic [31:0] data);
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1'b1;
+  endtask
+
+  // a write of THRESHOLD and a read of it, each held until taken: the read at once, the write address
+  // write_at cycles later and its data data_delay cycles after the address; each follow write comes as soon
+  // as the one before is taken
+  task automatic present_accesses(input bit write, input bit read, input int write_at, input int data_delay,
+                                  input logic [31:0] data, input bit until_answered, output string first,
+                                  input int follow = 0, input logic [31:0] follow_base = '0);
+    bit address_done, data_done, address_due, data_due;
+    int edges, written;
+    first = "";
+    settle();
+    if (read) begin
+      s_axil_araddr = REG_THRESHOLD;
+      s_axil_arvalid = 1'b1;
+    end
+    address_due = write;
+    data_due = write;
+    address_done = !write;
+    data_done = !write;
+    edges = 0;
+    written = 0;
+    forever begin
+      bit address_now, data_now, read_now, write_now;
+      if (address_due && edges == write_at) begin
+        s_axil_awaddr = REG_THRESHOLD;
+        s_axil_awvalid = 1'b1;
+        address_due = 1'b0;
+      end
+      if (data_due && edges == write_at + data_delay) begin
+        present_data(data);
+        data_due = 1'b0;
+      end
+      if (!(s_axil_awvalid || s_axil_wvalid || s_axil_arvalid || address_due || data_due)) break;
+
+      @(posedge lite_clk);
+      edges++;
+      address_now = s_axil_awvalid && s_axil_awready;
+      data_now = s_axil_wvalid && s_axil_wready;
+      read_now = s_axil_arvalid && s_axil_arready;
+      write_now = !(address_done && data_done) && (address_done || address_now) && (data_done || data_now);
+      settle();
+      if (address_now) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_awaddr = 12'($urandom);
+      end
+      if (data_now) begin
+        s_axil_wvalid = 1'b0;
+        s_axil_wdata = $urandom;
+      end
+      if (read_now) begin
+        s_axil_arvalid = 1'b0;
+        s_axil_araddr = 12'($urandom);
+      end
+      address_done |= address_now;
+      data_done |= data_now;
+      if (first == "" && (read_now || write_now))
+        first = (read_now && write_now) ? "read and write at one edge" : read_now ? "read first" : "write first";
+
+      if (address_done && data_done && written < follow) begin
+        s_axil_awaddr = REG_THRESHOLD;
+        s_axil_awvalid = 1'b1;
+        present_data(follow_base + 32'(written));
+        written++;
+        address_done = 1'b0;
+        data_done = 1'b0;
+      end
+      if (edges > 1000) begin
+        fail("lite order accepted", $sformatf("%s: awvalid %b wvalid %b arvalid %b still waiting", order_case,
+             s_axil_awvalid, s_axil_wvalid, s_axil_arvalid));
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_arvalid = 1'b0;
+        address_due = 1'b0;
+        data_due = 1'b0;
+      end
+    end
+    if (!until_answered) return;
+
+    // every response in, then an idle slave
+    for (edges = 0; edges < 20 && (order_write_edges.size() != 0 || order_read_edges.size() != 0); edges++)
+      @(posedge lite_clk);
+    if (order_write_edges.size() != 0 || order_read_edges.size() != 0) begin
+      fail("lite order responses", $sformatf("%s: %0d writes and %0d reads unanswered", order_case,
+           order_write_edges.size(), order_read_edges.size()));
+      order_write_edges.delete();
+      order_read_edges.delete();
+      order_read_want.delete();
+    end
+    repeat (2) @(posedge lite_clk);
+  endtask
+
+  // a lone access first, which is the last access when the pair meets the slave; the pair comes while the
+  // lone access is still answered, so that it waits for the slave, or after the slave is idle again
+  task automatic order_case_run(input string name, input bit after_write, input bit busy, input int write_at,
+                                input int data_delay, input logic [31:0] data, input int follow = 0);
+    string first, last, when, how;
+    last = after_write ? "write" : "read";
+    when = busy ? "while it is answered" : "at an idle slave";
+    how = (write_at == 0) ? "presented together" : "the read waiting first";
+    order_case = {name, ", after a ", last, ", ", when, ", ", how};
+    readies_reported = 1'b0;
+    offer_reported.delete();
+    offers_both_waiting = 0;
+    present_accesses(after_write, !after_write, 0, 0, 32'h0055_0000 + data[15:0], !busy, first);
+    present_accesses(1'b1, 1'b1, write_at, data_delay, data, 1'b1, first, follow, 32'h0020_0000);
+    $display("CHECK lite order %s done: %s, offers with both waiting %0d", order_case, first, offers_both_waiting);
+  endtask
+
+  task automatic order_variants(input string name, input int data_delay, input logic [31:0] data,
+                                input int follow = 0);
+    for (int variant = 0; variant < 8; variant++)
+      order_case_run(name, variant[2], variant[1], int'(variant[0]), data_delay, data + 32'(variant << 12), follow);
+  endtask
+
+  // starts after a lite reset, where the last access counts as a read
+  task automatic test_lite_order();
+    int delays [5];
+    delays = '{1, 2, 4, 5, 9};
+    settle();
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    order_last_write = 1'b0;
+    order_watch = 1'b1;
+
+    // write, data and read in one cycle
+    order_variants("case 1", 0, 32'h00A5_0FEE);
+
+    // a stream of writes while the read waits
+    order_variants("case 2", 0, 32'h0011_0111, 60);
+
+    // write data k cycles after the addresses
+    foreach (delays[n])
+      order_variants($sformatf("case 3 k=%0d", delays[n]), delays[n], 32'h0030_0000 + 32'(delays[n]));
+
+    order_watch = 1'b0;
+    settle();
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+  endtask
+
   // a reset caught in every core cycle of one access
   task automatic reset_sweep(input bit core, input bit lite);
     string kind_name;
@@ -1645,6 +1945,11 @@ module hydra_tb;
         run_frames(2, frame_total - 1);
         test_load_strobes();
         test_write_data_held();
+
+        // lite order from both resets
+        pulse_reset(1'b1, 1'b1);
+        repeat (8) @(posedge core_clk);
+        test_lite_order();
       end
       "workload", "axi_errors", "sizes", "border", "upstream", "tracking", "polarity", "misses":
         run_frames(0, frame_total - 1);
