@@ -69,8 +69,9 @@ First review
        to address 0) or replayed the last one.
      - serious
      - While either reset is asserted, each domain's copy of the other's
-       toggle follows the live toggle; a core reset ends a caught access
-       with SLVERR.
+       toggle follows the live toggle. An access that the slave registered
+       before a core reset is performed before the reset acts and ends with
+       its usual response.
      - ``hydra_tb +test=reset_lite``, ``+test=reset_core``,
        ``+test=reset_both``
    * - DR-08

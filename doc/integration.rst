@@ -482,12 +482,14 @@ it rises.
 core_rst_n is the AXI4 manager's ARESETn. From the moment it falls, the
 stream, sideband and AXI4 valid and ready outputs are low and the AXI4-Lite
 ready outputs are held low. A core reset alone abandons outstanding AXI4
-transactions, so the frame-store socket must be reset with the block. It
-ends an AXI4-Lite access that it catches with SLVERR (read data 0), and the
-processing starts again at the next frame's ``tuser``. Both instances of a
-plane must leave core reset in the same cycle, as the pair's shared reset
-ensures. Otherwise the frame counts in their sideband words differ and the
-east instance waits for each upstream word until the timeout.
+transactions, so the frame-store socket must be reset with the block. An
+AXI4-Lite access that the slave registered before core_rst_n falls is
+performed before the reset reaches the core domain and ends with its usual
+response. After a core reset the processing starts again at the next
+frame's ``tuser``. Both instances of a plane must leave core reset in the
+same cycle, as the pair's shared reset ensures. Otherwise the frame counts
+in their sideband words differ and the east instance waits for each
+upstream word until the timeout.
 
 The assertion must reach the valid and ready outputs within one period of
 their clock less the output's budget, 328 ps for the AXI4 outputs in
@@ -607,12 +609,11 @@ bits    field
 
 The east instance keeps the latest word received. After its centroids it
 waits for a stored word whose frame index equals that of its own frame, or
-for UPSTREAM_TIMEOUT cycles of core_clk, after which it sets
-STATUS.UPSTREAM_TIMEOUT. A word that arrives in the cycle in which the time
-runs out is still taken. With a matching word whose pair bit is set, every
-peak within RADII.EXCL pixels of either upstream marker is left out of
-pairing. After a timeout, or for a word with the pair bit clear, nothing is
-excluded.
+for UPSTREAM_TIMEOUT + 1 cycles of core_clk, after which it sets
+STATUS.UPSTREAM_TIMEOUT. A word that arrives in the last of these cycles is
+still taken. With a matching word whose pair bit is set, every peak within
+RADII.EXCL pixels of either upstream marker is left out of pairing. After
+a timeout, or for a word with the pair bit clear, nothing is excluded.
 
 UPSTREAM_TIMEOUT must exceed the time the west instance needs from its last
 pixel to its word, about 2,000 cycles by the estimate of the HYDRA-SME

@@ -103,9 +103,9 @@ Streams
 -------
 
 A beat is transferred in every cycle with ``tvalid`` high; there is no
-ready signal. The input must leave at least four cycles between valid
-beats, and the pass-through repeats every beat exactly three cycles later
-on ``m_pix_*``. The sideband output carries one word a processed frame
+ready signal. Valid beats must be at least four cycles apart. The
+pass-through repeats every beat exactly three cycles later on
+``m_pix_*``. The sideband output carries one word a processed frame
 (layout in the specification, section Sideband). On the sideband input the
 latest word is kept; a word that arrives while an older one is stored
 replaces it.
@@ -120,7 +120,7 @@ are ignored. Fields not listed read 0 and ignore writes.
 offset  register         access reset     fields
 ======= ================ ====== ========= ======================================
 0x000   ID               RO     48534D45  identification
-0x004   CTRL             RW     0         0 ENABLE, 1 FIRST_OF_PLANE,
+0x004   CTRL             RW     100       0 ENABLE, 1 FIRST_OF_PLANE,
                                           2 POLARITY (1 = dark markers),
                                           8 LOAD (write 1 to request; reads
                                           the pending load flag)
@@ -128,8 +128,9 @@ offset  register         access reset     fields
                                           2 MISS (RO), 3 UPSTREAM_TIMEOUT,
                                           4 OVERRUN, 5 ABORT, 6 AXI_RD_ERR,
                                           7 AXI_WR_ERR
-0x00C   IRQ_ENABLE       RW     0         7:1, one enable for each
-                                          sticky STATUS bit
+0x00C   IRQ_ENABLE       RW     0         7:1, an enable for each of STATUS
+                                          bits 7:1; bit 2 is stored and
+                                          enables nothing
 0x010   FRAME_SIZE       RW     08000800  11:0 WIDTH, 27:16 HEIGHT (pixels)
 0x014   THRESHOLD        RW     0         23:0
 0x018   RADII            RW     0         7:0 NMS, 15:8 EXCL (pixels)
@@ -263,9 +264,10 @@ it, ``m_pix_tvalid``, ``m_side_tvalid`` and every valid and ready output of
 the AXI4 manager are low, and the AXI4-Lite slave holds its ready outputs
 low. ``core_rst_n`` is the AXI4 manager's ARESETn: a core reset abandons
 outstanding AXI4 transactions, and the frame-store socket must be reset
-with it. A core reset ends an AXI4-Lite access that it catches with SLVERR
-(read data 0), and an access held on the port during the reset is accepted
-only after the core domain has left reset.
+with it. An AXI4-Lite access that the slave registered before
+``core_rst_n`` falls is performed before the reset reaches the core domain
+and ends with its usual response. An access held on the port during the
+reset is accepted only after the core domain has left reset.
 
 From the moment ``lite_rst_n`` falls, the slave's ready and response valid
 outputs and ``irq`` are low. A lite reset alone leaves the configuration

@@ -166,16 +166,17 @@ Upstream exclusion
 
 The second instance of a plane must not track the stent that the first
 instance has taken. The block stores the latest word received on the
-sideband input (``s_side_tvalid``), with its frame count. Unless
-``CTRL.FIRST_OF_PLANE`` is set, the back end waits after the centroids for
-a stored word whose frame count equals the frame's index modulo 8. The wait
-ends when such a word is stored, or after ``UPSTREAM_TIMEOUT`` cycles
-(``STATUS.UPSTREAM_TIMEOUT``); a word that arrives in the cycle in which
-the time runs out is still taken. After a timeout, and for a word whose
-pair bit is clear, nothing is excluded. Otherwise every peak whose centroid
-lies within ``E = RADII.EXCL`` pixels (``|dx| <= 16 E`` and
-``|dy| <= 16 E``) of either upstream marker is left out of pairing. The
-test does not depend on the order of the upstream markers.
+sideband input (``s_side_tvalid``), with its frame count. A core reset
+empties the store. Unless ``CTRL.FIRST_OF_PLANE`` is set, the back end
+waits after the centroids for a stored word whose frame count equals the
+frame's index modulo 8. The wait ends when such a word is stored, or after
+``UPSTREAM_TIMEOUT`` + 1 cycles (``STATUS.UPSTREAM_TIMEOUT``); a word that
+arrives in the last of these cycles is still taken. After a timeout, and
+for a word whose pair bit is clear, nothing is excluded. Otherwise every
+peak whose centroid lies within ``E = RADII.EXCL`` pixels
+(``|dx| <= 16 E`` and ``|dy| <= 16 E``) of either upstream marker is left
+out of pairing. The test does not depend on the order of the upstream
+markers.
 
 Pairing
 -------
@@ -259,8 +260,9 @@ when lane 0 holds an unmatched hypothesis, or when no lane is valid. A
 miss happens when no pair qualifies, and also when one false pair would
 otherwise replace a track whose marker faded for one frame: the old track
 then survives at its miss cost, and the false pair only joins the list.
-On a miss the frame's sideband word has its pair bit clear, the warp and
-the write-back are skipped, and ``STATUS.MISS`` is set.
+On a miss the frame's sideband word has its pair bit clear, and the warp
+and the write-back are skipped. ``STATUS.MISS`` shows whether the last
+frame that reached the tracker was a miss, and a core reset clears it.
 
 Sideband
 --------
@@ -374,19 +376,22 @@ tracker update, the sideband word, and, if the frame yields a pair, the
 warp geometry, the warp and the write-back. ``STATUS.BUSY`` is set while it
 runs, and ``STATUS.FRAME_DONE`` is set when it ends. A frame that ends
 while the back end is still busy is not processed (``STATUS.OVERRUN``), and
-it still counts in the frame counter. A frame whose ``tuser`` arrives
-before the centroids of the previous frame are taken is not processed
-either (``STATUS.OVERRUN``). With a socket that accepts a request and
-returns a beat every cycle, the region is written back within 40,000
-cycles of a frame's last pixel.
+it still counts in the frame counter. A frame whose ``tuser`` comes less
+than 312 cycles after the last pixel of the last frame whose back end
+started is not processed either (``STATUS.OVERRUN``), because that frame's
+centroids are still being taken. A frame refused in either way sets
+``STATUS.OVERRUN`` when it reaches its last pixel, and one that a ``tuser``
+cuts short sets only ``STATUS.ABORT``. With a socket that accepts a
+request and returns a beat every cycle, the region is written back within
+40,000 cycles of a frame's last pixel.
 
 Stream pass-through
 -------------------
 
 The input stream leaves on ``m_pix_*`` exactly three cycles after it
 arrives, all 19 bits unchanged: input register, one stage, output register.
-Neither stream has a ready signal, and the input must leave at least four
-cycles between valid beats.
+Neither stream has a ready signal. Valid beats must be at least four
+cycles apart.
 
 Registers
 ---------
