@@ -35,6 +35,26 @@ proc logic_gate {inst} {
   expr {$outputs == 1 && $inputs >= 2}
 }
 
+# remove_buffers keeps a buffer that drives a port buffer, so such a buffer is taken out by hand; a port buffer
+# on its output moves to the input net with its place and master unchanged
+proc bypass_buffer {block name} {
+  set inst [$block findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $inst} {
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input_net
+      $load setDoNotTouch $kept
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
 # a buffer at every port that switches, so that each port drives or loads one cell of known size; each is moved
 # next to its pin, since a long wire between the two would make the Liberty view's arc depend on the outside load
 # setup repair takes a port buffer out again on a late path, as on core_rst_n to the AXI4 outputs, so they are kept
@@ -55,8 +75,9 @@ foreach bterm [$block getBTerms] {
       set_dont_touch [get_cells [$inst getName]]
       $inst setLocation $x $y
       # an output's reset gate stands among what it drives where all of that lies within 30 um of the pin, and the
-      # placement's buffers between it and the port buffer go: left where the placer put it, 50 um away, its wire
-      # slowed the reset paths to the AXI4 outputs by the port buffer's edge or by a buffer of its own
+      # buffers between it and the port buffer go: left where the placer put it, 50 um away, its wire slowed the
+      # reset paths to the AXI4 outputs by the port buffer's edge or by a buffer of its own; synthesis also drives
+      # an output equal to another through a buffer (m_axi_bready from m_axi_rready), 18 ps on that reset path
       if {[$bterm getIoType] eq "OUTPUT"} {
         lappend output_spots [list $x $y]
         set gate_net [[$inst findITerm A] getNet]
@@ -88,12 +109,12 @@ foreach bterm [$block getBTerms] {
           if {[logic_gate $gate]} {
             $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
               [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-            if {[llength $between]} {
-              remove_buffers $between
+            foreach name $between {
+              bypass_buffer $block $name
             }
             break
           }
-          if {![string match BUF* $master] || ![string match rebuffer* [$gate getName]]} {
+          if {![string match BUF* $master] || [$gate isDoNotTouch] || [llength [[[$gate findITerm A] getNet] getBTerms]]} {
             break
           }
           lappend between [$gate getName]
@@ -163,7 +184,7 @@ if {[llength $port_syncs] != 1} {
 }
 set port_sync [lindex $port_syncs 0]
 set reset_outputs {}
-dict for {port _} [axi_outputs_behind [$port_sync findITerm QN] 8] {
+dict for {port _} [axi_outputs_behind [$port_sync findITerm QN] 12] {
   if {[string match m_axi_* $port]} {
     lappend reset_outputs $port
   }
@@ -171,8 +192,8 @@ dict for {port _} [axi_outputs_behind [$port_sync findITerm QN] 8] {
 set port_gate_buffers {}
 set moved {}
 set served {}
-dict for {name inst} [reset_cone [$port_sync findITerm QN] 8] {
-  set ports [dict keys [axi_outputs_behind [$inst findITerm Y] 8]]
+dict for {name inst} [reset_cone [$port_sync findITerm QN] 12] {
+  set ports [dict keys [axi_outputs_behind [$inst findITerm Y] 12]]
   if {![llength $ports]} {
     continue
   }

@@ -82,7 +82,7 @@ proc chain_step {net} {
         }
         if {[regexp {^(BUF|HB)} $master]} {
           lappend next [list [[$inst findITerm Y] getNet] $inverted]
-        } elseif {[regexp {^INV} $master]} {
+        } elseif {[regexp {^(INV|CKINV)} $master]} {
           lappend next [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
         }
       }
