@@ -37,13 +37,7 @@ misses          frames with no, one and two distant peaks; the first region
                 request; full-scale pixels; more than 32 qualifying pairs;
                 thresholds at a window's exact strength
 registers       reset values, strobes, W1C, SLVERR, channel orders, settings
-                written in mid-frame; then, after both resets, AXI4-Lite
-                writes and reads presented together, a read waiting behind a
-                write and behind a stream of 60 writes, and a write whose data
-                follows its address by 1 to 9 cycles, each after a read and
-                after a write; the offer of the readies at every edge, each
-                response within four lite_clk cycles of the edge that
-                registered the access, and each read's data
+                written in mid-frame
 =============== ==============================================================
 
 The sign-off command's function checks pass on release 1.2's layout in its
