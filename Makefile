@@ -22,6 +22,7 @@ PAIR_SDC := constraints/hydra_pair.sdc
 PAIR_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/hydra_pair.json"))["files"]))')
 
 include tools/tools.mk
+include tools/bench.mk
 
 # content stamps: a stage reruns when the hash of its inputs changes, whatever their dates
 define stamp
@@ -294,7 +295,7 @@ early-pair: $(PAIR)/synth/hydra_pair.v
 # function: bench, coverage and mutants by sign-off, the model's own tests, and reset from unknown
 SIM_MODELS := sim/ICGx1_ASAP7_75t_L.sv sim/ICGx8DC_ASAP7_75t_L.sv $(foreach macro,$(MACROS),macros/$(macro).sv)
 
-.PHONY: function function-pair model-test reset-xcheck picture
+.PHONY: function function-pair model-test reset-xcheck lite-order picture
 function:
 	@signoff run signoff/hydra_sme.toml --only lock,design,bench,coverage,mutants --out $(SME)/signoff-function \
 	  > $(SME)/signoff-function.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|N/A|figures)|fail |survivor" $(SME)/signoff-function.log; \
@@ -311,6 +312,11 @@ model-test:
 
 reset-xcheck:
 	$(call run_four_state,$(RTL_FILES) $(SIM_MODELS) tb/reset_xcheck_tb.sv,$(SME)/xcheck,reset_xcheck_tb)
+
+# AXI4-Lite order and response bound; LITE_SLAVE swaps in another slave to see the bench fail on it
+LITE_SLAVE ?= rtl/lite_slave.sv
+lite-order:
+	$(call run_bench,$(subst rtl/lite_slave.sv,$(LITE_SLAVE),$(RTL_FILES)) $(SIM_MODELS) tb/lite_order_tb.sv,$(SME)/lite_order,lite_order_tb)
 
 # layout picture of the placed block, to look at before the back end
 picture: $(SME)/place/hydra_sme.odb
@@ -329,7 +335,7 @@ picture-final: $(FINAL)/hydra_sme.def
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(FINAL)/picture.log 2>&1
 	$(PYTHON) scripts/shrink_picture.py $(FINAL)/final_large.png doc/images/hydra_sme_final.png
 
-CI_CHECKS := model-test function function-pair reset-xcheck check-placed measure equiv check-floorplan early early-pair
+CI_CHECKS := model-test function function-pair reset-xcheck lite-order check-placed measure equiv check-floorplan early early-pair
 
 ci:
 	@if ! $(MAKE) --no-print-directory place; then echo "0 passed, 1 failed"; exit 1; fi; \

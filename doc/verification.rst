@@ -126,6 +126,18 @@ Each was seen to fail once on a bad input.
      - no control output unknown in and after reset, in four-state
        simulation
      - a stream valid output left undriven in a copy of the RTL
+   * - ``tb/lite_order_tb.sv`` (``make lite-order``)
+     - the AXI4-Lite slave's offer of its readies at every lite_clk edge,
+       no read address taken beside or inside a write, each response
+       within four lite_clk cycles of the edge that registered the access,
+       each read's data against the last write registered before it; a
+       write and a read presented together or with the read waiting first,
+       after a read and after a write, behind a stream of 60 writes, and
+       with a write's data 1 to 9 cycles after its address (56 runs of the
+       three cases)
+     - release 1.2's slave, with 278 failures over the three cases (a
+       read answered 5 lite_clk cycles after its address edge in case 1,
+       185 in case 2 and 6 to 14 in case 3)
    * - ``hydra_tb``
      - every result against the model
      - one corrupted expected value for each kind of record; stub designs
@@ -217,7 +229,8 @@ register by register.
 Where each check runs
 ---------------------
 
-CI runs the function checks, the four-state reset simulation, the checks
+CI runs the function checks, the four-state reset simulation, the
+AXI4-Lite order testbench, the checks
 of the placed design and its floorplan, equivalence of the placed netlist
 and the early sign-off of both levels. Equivalence of the routed netlist
 with the RTL (``make equiv-final``), gate-level simulation, equivalence
