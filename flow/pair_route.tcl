@@ -62,23 +62,51 @@ report_tns -digits 1 >> $reports/global_route_wns.rpt
 
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
-# a marker that the router leaves takes its nets' wires with it, and those nets are routed again from their guides:
-# the two wide reset branches to u_east's core_rst_n and lite_rst_n pins, 0.43 um apart, left one on M7
-set marked {}
-set drc [open $reports/route_drc.rpt]
-foreach line [split [read $drc] "\n"] {
-  foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-    dict set marked $name 1
+# a marker that the router leaves takes its nets' wires with it, and those nets are routed again from their guides,
+# with the nets of the instance pins within 1 um of the marker, whose wires can box a wide wire in: the two wide
+# reset branches to u_east's core_rst_n and lite_rst_n pins, 0.43 um apart, have left one on M7, beside the irq pin
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(1.0 * $dbu)}]
+for {set round 0} {$round < 3} {incr round} {
+  set marked {}
+  set boxes {}
+  set drc [open $reports/route_drc.rpt]
+  foreach line [split [read $drc] "\n"] {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set marked $name 1
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line all x1 y1 x2 y2]} {
+      lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+    }
   }
-}
-close $drc
-if {[dict size $marked]} {
+  close $drc
+  if {![dict size $marked]} {
+    break
+  }
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    foreach inst [$block getInsts] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set pin [$iterm getBBox]
+        if {[$pin xMax] >= $x1 - $reach && [$pin xMin] <= $x2 + $reach
+            && [$pin yMax] >= $y1 - $reach && [$pin yMin] <= $y2 + $reach} {
+          dict set marked [$net getName] 1
+        }
+      }
+    }
+  }
   foreach name [dict keys $marked] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "the router's marker names $name, which has no wire to route again"
+    if {$net eq "NULL"} {
+      error "the router's marker names $name, which is no net"
     }
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   puts "routing again: [dict keys $marked]"
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1
