@@ -52,3 +52,7 @@ r31-pair,2f7785a,signoff (hydra_pair),8,,128.6,,-272.7,,-289.5,,0,pair on r31's 
 r31-release,fb4c766,signoff --release (hydra_sme; work tree),8,74651,12692.9,52.5,16.1,0.0,5.1,,0,release 1.2 layout r31 in the work tree: signoff run --release SIGNOFF PASS 29 checks with the record in 51 min; make handoff PASS 14 views (layout c788ec72f9c9); not a release run: no clean checkout
 r32-release,6e95618,signoff (make signoff from a clean checkout),8,74651,12692.9,52.5,16.1,0.0,5.1,,0,release 1.2: 9 of 10 steps pass in 109 min; SIGNOFF PASS hydra_sme with 29 checks and the record; final DEF and netlist identical to r31 (GDS differs only in its record dates); 35.12 mW (macros 21.62; standard cells 13.51); IR 0.85% VDD 0.73% VSS; 3000 hold cells; 4311 repair cells; equiv-final pass (2709 points; 16758 flip-flops; 5544 complemented); check-final pin-match liberty-accuracy (0 of 1512 beyond) flat-pair (setup +3.7 ps SS; hold +8.5 ps FF) and reset-budget (pair's part 66.96 ps) pass; make handoff PASS 14 views (layout 284fd9d8d9eb) in 41 min; signoff run --release on the same layout: SIGNOFF PASS 29 checks in 44 min; --record after it wrote signoff.csv unchanged
 r32-pair,6e95618,signoff (hydra_pair),8,,128.6,,-272.7,,-289.5,,0,release 1.2: SIGNOFF OPEN hydra_pair with 28 checks passed and the record; only the two tool rows are open (signoff 1.6d); IR VDD 0.27% VSS 0.21%; 70.36 mW; mutants 30 of 30 and 20 of 20
+r33-first,,signoff --only size slack clocks electrical (hydra_sme; work tree),8,74513,,,-3.1,,8.9,,,the AXI4-Lite slave's order mended in the work tree after fe184f4 (the RTL is that of 9a7cf90 but for a comment changed while synthesis ran; no commit reproduces the run); slack FAIL output_setup/func/SS -3.1 ps core_rst_n to m_axi_bready (3 of 319 output endpoints): synthesis drives m_axi_bready from m_axi_rready through a buffer that the reset-gate step left; size clocks electrical pass; cells from make layout-cells less taps
+r33-buffer,,eco (hydra_sme; work tree),8,,,,-4.6,,6.3,,,work tree between 98dab1f and bd44ba1: searches 12 deep found all 5 AXI4 outputs but remove_buffers refused the two buffers before port buffers (RSZ-0097); the flow's own routed view -4.6 ps on core_rst_n to m_axi_bready; not signed off; bd44ba1 bypasses them by hand
+r34-lock,bd44ba1,signoff (make signoff; hydra_sme; work tree; stopped),8,74635,,,5.8,,6.5,,,the block's whole run failed its lock check on tb/hydra_tb.sv (the order cases had been added to the locked block testbench) and was stopped with the pair steps; the layout is r34's
+r34,06074f0,signoff (make signoff; work tree),8,74635,12658.1,52.5,5.8,0.0,6.5,,0,hydra_sme: 28 checks pass and the record fails on excepted_endpoints 213 against 217 (all else within 2%); SIGNOFF FAIL; final check-final equiv-final (2709 points; 16757 flip-flops; 4247 complemented) and pin-match pass; setup +5.8 ps SS on core_rst_n to m_axi_arvalid; hold +6.5 ps FF; 35.12 mW; IR VDD 0.56% VSS 0.70%; 2723 hold cells; the pair's routing stopped on one Rect Only marker on M7 at u_east core_rst_n so its later steps failed

@@ -18,7 +18,7 @@ hydra_sme,bench_writeback_cycles,18858
 hydra_sme,cell_area_um2,12692.9
 hydra_sme,core_area_um2,51726.7
 hydra_sme,die_area_um2,52741.1
-hydra_sme,excepted_endpoints,217
+hydra_sme,excepted_endpoints,213
 hydra_sme,exceptions,9
 hydra_sme,hold_slack_ns,0.005104
 hydra_sme,max_delays_ns,12.6025
