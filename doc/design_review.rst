@@ -294,11 +294,11 @@ saved nothing, and release 1.2 removes it.
        and four registers that the rtl check names by the nets between the
        units (``peak_count``, ``pair_count``, ``frame_index``,
        ``full_column_valid``); the proof stands for all of them.
-     - ``make equiv-final`` in ``make signoff``: passes on runs r30, r31
-       and the release run r32 (2,709 compare points, 16,758 flip-flops, 5,544 storing the
-       complement); the rtl check of run r28 found 14,730 registers whose
-       next state differs from the RTL's, in every unit, and those of runs
-       r31 and r32 pass with the modules listed
+     - ``make equiv-final`` in ``make signoff``: passes in run r35 (2,709
+       compare points, 16,757 flip-flops, 4,247 storing the complement);
+       the rtl check of run r28 found 14,730 registers whose next state
+       differs from the RTL's, in every unit, and that of run r35 passes
+       with the modules listed
    * - DR-20
      - Complementing shortens the tightest hold paths at FF. A register
        read directly by another register or a macro input loses the
@@ -316,9 +316,9 @@ saved nothing, and release 1.2 removes it.
        cells but cost 1,757 logic cells (run r29), so those keep the
        polarity that synthesis chose.
      - hold cells by endpoint class, with direct register and macro
-       paths apart (``make layout-cells``): 2 on macro inputs and 1,432
-       on direct register paths of 3,000 in runs r31 and r32, against 105 and
-       1,579 of 4,515 in release 1.1 (``runs/eighth_signoff.rst``)
+       paths apart (``make layout-cells``): 62 on macro inputs and 1,210
+       on direct register paths of 2,723 in run r35, against 105 and 1,579
+       of 4,515 in release 1.1 (``runs/eighth_signoff.rst``)
    * - DR-21
      - Output registers would lose their inverter and change the ports'
        timing. Each output register drives its pin through an inverter
@@ -332,9 +332,10 @@ saved nothing, and release 1.2 removes it.
        complement. Naming them to synthesis kept their polarity too, but
        put a buffer between each kept inverter and its port, so they are
        left unnamed, and synthesis keeps their polarity itself.
-     - the polarity check after synthesis (311 registers at 348 output
-       ports); Liberty accuracy (0 of 1,512 boundary slacks beyond 10 ps),
-       pin match and flat pair timing pass in runs r31 and r32
+     - the polarity check after synthesis (310 registers at 348 output
+       ports, synthesis of commit d5d8f4d); pin match passes in run r35,
+       and Liberty accuracy (0 of 1,512 boundary slacks beyond 10 ps) and
+       flat pair timing pass in runs r31 and r32
    * - DR-22
      - Removing the holding registers changes the chains. Chains 0 to 6
        lose 1,296 flip-flops between them, and each SDFH stage inverts, so
@@ -345,15 +346,15 @@ saved nothing, and release 1.2 removes it.
        simulation reads each chain's length and inversion from the final
        netlist's chain file.
      - the scan shift simulation of the final netlist (``make
-       scan-shift``), seven chains of 2,378 flip-flops and one of 102,
-       19,536 checks in runs r31 and r32
+       scan-shift``), seven chains of 2,378 flip-flops and one of 101,
+       19,536 checks in run r35
    * - DR-23
      - The hand-off netlist lacked the record of complemented registers.
        An integration equivalence run that pairs registers by name, or a
        chip test that reads a configuration register by its RTL name,
-       would see about 5,500 registers inverted.
+       would see 4,247 registers inverted (run r35).
      - minor
      - The register record is a hand-off view
        (``hydra_sme.registers.tsv``), and the integration notes say that a
        register may store the complement of its RTL value.
-     - ``make handoff`` lists the view (release run r32)
+     - ``make handoff`` lists the view (layout of run r35)

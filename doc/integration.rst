@@ -6,9 +6,10 @@ biplane C-arm. The two instances of a plane are abutted east to west as in
 ``hydra_pair``. The plane's pixel stream enters the west instance, passes
 through it into the east instance and leaves the east instance unchanged,
 and the west instance tells the east one which stent it has taken. The
-block measures 289.818 x 181.980 um and is signed off on the release run
-r32 of release 1.2 (commit 6e95618), the current release, which this
-document describes; figures of earlier releases are named as such. This document
+block measures 289.818 x 181.980 um. These notes describe the design at
+commit d5d8f4d as signed off by run r35, and name figures of earlier
+releases as such. The current release is release 1.2 (commit 6e95618, run
+r32), which differs from this design in the AXI4-Lite slave. This document
 gives what the chip must provide and what it may rely on. Ports
 and registers are defined in the HYDRA-SME interface specification, and
 the function in the HYDRA-SME specification.
@@ -37,11 +38,11 @@ in the folder is committed.
    * - ``hydra_sme.gds``
      - layout merged with the kit's cells, with empty SRAM cells
      - ``make final``
-     - block and pair sign-off, run r32
+     - block sign-off (run r35) and pair sign-off (run r32)
    * - ``hydra_sme.lef``
      - abstract with outline, pins, M9 supply straps and obstructions
      - ``make final``
-     - ``make pin-match`` and the pair's routing, run r32
+     - ``make pin-match`` (run r35) and the pair's routing (run r32)
    * - ``hydra_sme_slow.lib``, ``hydra_sme_typical.lib``,
        ``hydra_sme_fast.lib``
      - timing models at SS, TT and FF, functional mode
@@ -51,7 +52,7 @@ in the folder is committed.
      - final netlist
      - ``make final``
      - ``make check-final`` (scan shift, reset from an unknown state),
-       run r32
+       run r35
    * - ``hydra_sme.slow.spef``, ``hydra_sme.typical.spef``,
        ``hydra_sme.fast.spef``
      - extracted parasitics
@@ -69,12 +70,12 @@ in the folder is committed.
    * - ``hydra_sme.scan_chains``
      - scan chain order
      - ``make final``
-     - ``make check-final`` (scan shift), run r32
+     - ``make check-final`` (scan shift), run r35
    * - ``hydra_sme.registers.tsv``
      - register record: the fate of every register bit of the RTL and the
        polarity that its flip-flop stores (section Registers)
      - ``make synth``
-     - ``make equiv-final``, run r32
+     - ``make equiv-final``, run r35
    * - ``MANIFEST``
      - size, SHA-256 and origin of every file above
      - ``make handoff``
@@ -150,23 +151,23 @@ three.
      - off the mean
    * - func
      - core_clk
-     - ``u_peak_list.g_entry[8].peak[47]$_DFF_P_/CLK``
-     - at most 0.1 ps
+     - ``u_peak_list.g_entry[2].peak[12]$_DFF_P_/CLK``
+     - under 0.1 ps
    * - func
      - lite_clk
-     - ``u_csr.u_lite_slave.s_axil_rdata[8]$_DFF_P_/CLK``
-     - at most 0.8 ps
+     - ``u_csr.u_lite_slave.s_axil_rdata[24]$_DFF_P_/CLK``
+     - at most 1.5 ps
    * - shift
      - core_clk
-     - ``u_tracker.g_lane[4].u_lane.dlen[5]$_DFF_P_/CLK``
+     - ``u_peak_list.valid[2]$_DFF_P_/CLK``
      - at most 0.1 ps
    * - shift
      - lite_clk
-     - ``u_lite_reset_sync.domain_q[0]$_DFF_P_/CLK``
-     - at most 4.0 ps
+     - ``u_lite_reset_sync.domain_q[1]$_DFF_P_/CLK``
+     - at most 3.8 ps
 
 ``make handoff`` prints each register with its arrival and the mean at every
-corner (run r26).
+corner (on the layout of run r35).
 
 The files belong with the final netlist and its parasitics. They set
 propagated clocks, the driving cell ``BUFx2_ASAP7_75t_L`` on every input
@@ -200,7 +201,7 @@ Checks of the views
    * - block sign-off
      - the whole sign-off run of ``hydra_sme``
      - ``SIGNOFF PASS``, 29 checks with the record compared, in ``make
-       signoff`` and with ``--release`` (run r32)
+       signoff`` (run r35)
    * - pair sign-off
      - the whole sign-off run of ``hydra_pair`` on the block's abstract,
        Liberty views and GDS
@@ -210,7 +211,7 @@ Checks of the views
    * - ``make check-final``
      - clock trees, scan shift through all eight chains and reset from an
        unknown state on the final netlist
-     - pass (run r32)
+     - pass (run r35)
 
 Each result names the run on which the check passed, or the target that
 prints it for the views in the folder. A rebuilt layout must pass the
@@ -272,29 +273,29 @@ layout whose views ``make handoff`` packs.
 corner  clock    mean (ps)  insertion   skew (ps) registers
                             (ps)
 ======= ======== ========== =========== ========= =================
-SS      core_clk 223.6      258.9       29.9      16,648
-SS      lite_clk 235.8      255.8       4.1       104
-TT      core_clk 173.7      200.1       22.1      16,648
-TT      lite_clk 182.4      196.3       2.8       104
-FF      core_clk 147.6      169.5       19.6      16,648
-FF      lite_clk 154.4      167.2       4.5       104
+SS      core_clk 232.3      265.7       22.3      16,648
+SS      lite_clk 236.5      256.2       3.5       103
+TT      core_clk 180.0      206.2       18.9      16,648
+TT      lite_clk 182.9      196.9       2.2       103
+FF      core_clk 152.5      175.0       18.0      16,648
+FF      lite_clk 154.8      167.7       4.0       103
 ======= ======== ========== =========== ========= =================
 
-The skew across both clocks is 29.9 ps at SS, 22.1 ps at TT and 19.6 ps at
-FF, and lite_clk's mean lies 12.2, 8.7 and 6.8 ps after core_clk's (``make
-clock-tree``, run r32). The limits are 350 ps of insertion and 80 ps of
+The skew across both clocks is 22.3 ps at SS, 18.9 ps at TT and 18.0 ps at
+FF, and lite_clk's mean lies 4.3, 2.9 and 2.3 ps after core_clk's (``make
+clock-tree``, run r35). The limits are 350 ps of insertion and 80 ps of
 skew.
 
 Each SRAM macro clock pin is driven by a clock gate of its own
 (``ICGx8DC_ASAP7_75t_L``), which the select of that macro port enables. On
 purpose, each pin is clocked ahead of the registers that drive the macro's
-inputs. At SS the gates take 36.3 to 42.7 ps, and each pin arrives 28.1 to
-55.4 ps before the earliest of its input registers. With the macro pins
-counted, the insertion of both clocks is 258.9, 200.1 and 169.5 ps and
-their skew 72.9, 62.4 and 60.1 ps at SS, TT and FF (``make clock-tree``, run
-r32). The six flip-flops of the reset synchronizers that clear at once are
-also clocked ahead on purpose. They lie 11 to 34 ps (core_clk) and 49 ps
-(lite_clk) before the mean at SS and are not in the table.
+inputs. At SS the gates take 36.2 to 37.5 ps, and each pin arrives 22.7 to
+51.5 ps before the earliest of its input registers. With the macro pins
+counted, the insertion of both clocks is 265.7, 206.2 and 175.0 ps and
+their skew 70.4, 61.5 and 58.2 ps at SS, TT and FF (``make clock-tree``, run
+r35). The six flip-flops of the reset synchronizers that clear at once are
+also clocked ahead on purpose. They lie 34.0 to 34.7 ps (core_clk) and 47.8
+to 48.2 ps (lite_clk) before the mean at SS and are not in the table.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -387,7 +388,7 @@ The static IR-drop limit of 3% per rail is shared out between the levels:
 ====================== ======= =============================================
 grid                   limit   measured
 ====================== ======= =============================================
-block, below the bumps 2%      VDD 0.85% (5.94 mV), VSS 0.73% (5.08 mV), run r32
+block, below the bumps 2%      VDD 0.56% (3.89 mV), VSS 0.70% (4.93 mV), run r35
 level above            1%      VDD 0.27% (1.87 mV), VSS 0.21%, ``hydra_pair``, run r32
 ====================== ======= =============================================
 
@@ -395,8 +396,8 @@ The block's drop was computed with the supply fed at bumps on its M9
 straps, in rows at 25, 75, 125 and 175 um above its south edge, with VDD
 and VSS alternating every 25 um along each row. Each bump is taken as three
 points 4 um apart along its strap, under a 16 um pad. The worst drop of VDD
-lies at a macro clock tap buffer at (148.9, 91.5) um, and that of VSS at
-the read FIFO at (182.5, 17.7) um (run r32).
+lies at a leaf buffer of core_clk's tree at (240.9, 143.4) um, and that of
+VSS at the read FIFO at (182.5, 17.7) um (run r35).
 
 ====== ======================================================
 rail   strap centres with bumps (um from the west edge)
@@ -408,22 +409,23 @@ VSS    48.28, 91.48, 156.28, 199.48, 242.68
 This bump map is an assumption of the block. A chip that feeds the block at
 other places must analyse the drop again.
 
-On the testbench's workload at TT the block draws 35.12 mW in release 1.2
-(run r32), 35.96 mW in release 1.1 (run r26) and 61.76 mW in release 1.0.1
-(run r24). Since release 1.1 each macro clock pin toggles only in the cycles
-that select its port; release 1.2 drops the registers that held the
-macros' inputs while idle, which saved nothing, and has fewer cells:
+On the testbench's workload at TT the block draws 35.12 mW (run r35), as
+does release 1.2 (run r32), against 35.96 mW in release 1.1 (run r26) and
+61.76 mW in release 1.0.1 (run r24). Since release 1.1 each macro clock pin
+toggles only in the cycles that select its port; release 1.2 drops the
+registers that held the macros' inputs while idle, which saved nothing, and
+has fewer cells:
 
-============================== ============ ============ ============
-part                           1.0.1 (r24)  1.1 (r26)    1.2 (r32)
-============================== ============ ============ ============
-macros, Liberty                29.85 mW     3.82 mW      3.82 mW
-macros, requirements' estimate 17.80 mW     17.80 mW     17.80 mW
-clock tree                     4.63 mW      4.85 mW      4.51 mW
-registers                      6.79 mW      6.82 mW      6.53 mW
-logic                          2.69 mW      2.67 mW      2.47 mW
-block                          61.76 mW     35.96 mW     35.12 mW
-============================== ============ ============ ============
+============================== ============ ============ ============ ============
+part                           1.0.1 (r24)  1.1 (r26)    1.2 (r32)    r35
+============================== ============ ============ ============ ============
+macros, Liberty                29.85 mW     3.82 mW      3.82 mW      3.82 mW
+macros, requirements' estimate 17.80 mW     17.80 mW     17.80 mW     17.80 mW
+clock tree                     4.63 mW      4.85 mW      4.51 mW      4.58 mW
+registers                      6.79 mW      6.82 mW      6.53 mW      6.53 mW
+logic                          2.69 mW      2.67 mW      2.47 mW      2.39 mW
+block                          61.76 mW     35.96 mW     35.12 mW     35.12 mW
+============================== ============ ============ ============ ============
 
 The sign-off adds the requirements' estimates for IR analysis (1.8 mW a
 line buffer, 3.0 mW a region macro, 1.0 mW the FIFO) to each macro's
@@ -442,9 +444,10 @@ Registers
 
 From release 1.2 a flip-flop may store the complement of its register's
 RTL value, where that saves the inverter behind the scan flip-flop's only
-output. 5,544 of the 16,758 flip-flops do so, and synthesis removed 292
-constant registers and merged 98 with their equals. The register record
-``hydra_sme.registers.tsv`` gives, for every register bit of the RTL, its
+output. 4,247 of the 16,757 flip-flops do so, and synthesis removed 292
+constant or unused registers and merged 98 with their equals (register
+record, run r35). The register record ``hydra_sme.registers.tsv`` gives,
+for every register bit of the RTL, its
 fate (``kept``, ``merged`` or ``removed``, with the constant or the twin),
 the flip-flop instance, the pin that the netlist reads (QN), and the
 polarity at that pin: ``inverted`` where the flip-flop stores the RTL value,
@@ -548,9 +551,9 @@ Scan
 Every flip-flop but the ten of the reset synchronizers lies on one of eight
 chains. The lengths are those of ``hydra_sme.scan_chains`` as written by
 ``make final``. ``make check-final`` shifted through all eight chains on
-run r32. The chains hold 1,529 flip-flops fewer than in release 1.1, the
+run r35. The chains hold 1,530 flip-flops fewer than in release 1.1, the
 input-holding registers and the constant and equal registers that
-synthesis now removes, and were stitched again.
+synthesis now removes among them, and were stitched again.
 
 ======== ======== ======== ==========
 chain    clock    length   inversions
@@ -558,11 +561,11 @@ chain    clock    length   inversions
 0        core_clk 2,378    2,378
 1        core_clk 2,378    2,378
 2        core_clk 2,378    2,379
-3        core_clk 2,378    2,379
+3        core_clk 2,378    2,378
 4        core_clk 2,378    2,378
-5        core_clk 2,378    2,379
+5        core_clk 2,378    2,378
 6        core_clk 2,378    2,378
-7        lite_clk 102      102
+7        lite_clk 101      101
 ======== ======== ======== ==========
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.

@@ -193,12 +193,12 @@ cells, with the buffers that layout adds, come nearest 50,000. The first
 synthesis counted 84,813 cells at 16 hypotheses and 70,433 at 8, so
 ``N_HYP`` is 8.
 
-The synthesized block of release 1.2 has 66,739 cells, 16,758 registers
-and 24,608.1 um2 of area, of which 14,034.6 um2 are the nine macros (``make
-unit-size``, run r31); the table below gives it by unit. Release 1.0.1's
-synthesis had 69,943 cells and 17,032 registers with every register
-storing its RTL value, and release 1.1's 72,623 cells and 18,287 registers
-with the input-holding registers. Each combinational cell is counted with
+The synthesized block has 66,740 cells, 16,757 registers and 24,608.3 um2
+of area, of which 14,034.6 um2 are the nine macros (``make unit-size``, run
+r35); the table below gives it by unit. Release 1.0.1's synthesis had
+69,943 cells and 17,032 registers with every register storing its RTL
+value, and release 1.1's 72,623 cells and 18,287 registers with the
+input-holding registers. Each combinational cell is counted with
 the unit whose register and macro inputs its cone reaches, or the unit
 with the most of them where it reaches several.
 
@@ -206,53 +206,54 @@ with the most of them where it reaches several.
 unit                  registers output inverters other   all     cell area   macro area
                                                  cells   cells   (um2)       (um2)
 ===================== ========= ================ ======= ======= =========== ===========
-reset synchronizers          10                8       6      24         4.3         0.0
-u_stream_port               188              144     121     453        72.3         0.0
-u_csr                     1,133              220     767   2,120       436.0         0.0
-u_backend_ctrl              100               48      86     234        39.3         0.0
-u_line_buffer             1,218              292     735   2,245       468.5     8,255.6
-u_window                    747              616   1,595   2,958       464.2         0.0
-u_hessian                 1,786              697   9,782  12,265     1,770.5         0.0
-u_peak_list               5,411            1,273   7,932  14,616     2,604.5         0.0
-u_pairing                 2,184            1,253   4,941   8,378     1,281.4         0.0
-u_tracker                 2,053            1,380  12,919  16,352     2,331.8         0.0
-u_warp                      899              368   2,846   4,113       622.9       275.2
-u_region                    695              447   1,140   2,282       351.4     5,503.8
-u_axi_port                  334              216     101     651       122.5         0.0
-port logic                    0                0      48      48         3.8         0.0
-total                    16,758            6,962  43,019  66,739    10,573.5    14,034.6
+reset synchronizers          10                9       7      26         4.5         0.0
+u_stream_port               188              149     122     459        73.2         0.0
+u_csr                     1,132              217     767   2,116       436.0         0.0
+u_backend_ctrl              100               51      88     239        39.6         0.0
+u_line_buffer             1,218              290     742   2,250       468.0     8,255.6
+u_window                    747              622   1,604   2,973       467.6         0.0
+u_hessian                 1,786              756   9,651  12,193     1,766.5         0.0
+u_peak_list               5,411            1,297   7,913  14,621     2,599.8         0.0
+u_pairing                 2,184            1,240   4,905   8,329     1,281.8         0.0
+u_tracker                 2,053            1,343  13,006  16,402     2,330.3         0.0
+u_warp                      899              372   2,879   4,150       626.2       275.2
+u_region                    695              451   1,137   2,283       352.0     5,503.8
+u_axi_port                  334              217      99     650       124.2         0.0
+port logic                    0                0      49      49         3.9         0.0
+total                    16,757            7,014  42,969  66,740    10,573.7    14,034.6
 ===================== ========= ================ ======= ======= =========== ===========
 
 "Other cells" include the macros and the 285 clock gates. The output
 inverters follow registers whose true value the logic reads: ASAP7's scan
 flip-flops have only an inverted output. Synthesis stores the complement
-of 5,544 registers where that saves the inverter, and removes 274 constant
-or equal registers (section Release 1.2).
+of 4,247 registers where that saves the inverter, removes 292 constant or
+unused registers and merges 98 with their equals (run r35, section
+Release 1.2).
 
-Layout adds cells at each stage (``make layout-cells``, run r31). The
-final layout holds 74,651 standard cells without taps, fill and macros.
+Layout adds cells at each stage (``make layout-cells``, run r35). The
+final layout holds 74,635 standard cells without taps, fill and macros.
 
 ================================ ======== ============
 kind                             cells    area (um2)
 ================================ ======== ============
-logic from synthesis               41,873      5,216.2
-register output inverters           6,623        307.2
-registers and clock gates          17,043      6,189.2
-clock tree                            995        258.0
-port buffers                          593         43.2
-setup and slew repair               4,311        419.0
-hold cells                          3,000        250.7
+logic from synthesis               41,719      5,203.8
+register output inverters           6,630        308.2
+registers and clock gates          17,042      6,188.6
+clock tree                          1,026        265.4
+port buffers                          591         43.1
+setup and slew repair               4,691        417.2
+hold cells                          2,723        222.5
 taps and ties                       6,601        195.6
 ================================ ======== ============
 
-Placement adds 3,991 repair cells and removes 832 logic cells; the clock
-tree stage adds the trees, the port buffers and 1,425 hold cells; global
-routing 1,432 more hold cells and 717 repair cells, and the repair on
-extracted wires 144 hold cells. Of the hold cells 1,432 serve register
-data inputs straight from a register, 690 come straight from input ports
-(436 of them from ``m_axi_rdata``), 368 serve scan inputs, 192 the
-AXI4-Lite inputs and 2 the macro inputs. The tables of release 1.1 are in
-``runs/eighth_signoff.rst``.
+Placement adds 4,004 repair cells and removes 828 logic cells; the clock
+tree stage adds the trees, the port buffers and 1,466 hold cells; global
+routing 1,183 more hold cells and 594 repair cells, and the repair on
+extracted wires 74 hold cells. Of the hold cells 1,210 serve register
+data inputs straight from a register, 659 come straight from input ports
+other than the AXI4-Lite ones (560 of them from ``m_axi_rdata``), 352
+serve scan inputs, 163 the AXI4-Lite inputs and 62 the macro inputs. The
+tables of release 1.1 are in ``runs/eighth_signoff.rst``.
 
 Most hold cells once served scan inputs. A scan input is driven by the
 flip-flop before it in the chain, so its hold slack is set by the skew
@@ -276,12 +277,12 @@ placed cells              86,035        81,858        79,743
 utilization, final        54.4%         53.6%         53.4%
 ========================= ============= ============= =============
 
-The function needs 66,739 cells at synthesis with eight hypotheses, of
-which 6,962 are register output inverters and 16,758 are registers, and
-layout adds clock trees, repair and hold cells. The planned size is
-therefore about 80,000 placed cells, the figure that the README's row
-reads against, beside the requirements' estimate of 50,000; release 1.2
-places 74,651. No logic was added or removed to change the count.
+The function needs 66,740 cells at synthesis with eight hypotheses, of
+which 7,014 are register output inverters and 16,757 are registers (run
+r35), and layout adds clock trees, repair and hold cells. The planned size
+is therefore about 80,000 placed cells, the figure that the README's row
+reads against, beside the requirements' estimate of 50,000; run r35 places
+74,635. No logic was added or removed to change the count.
 
 The outline was sized from the first synthesis. The standard cells took
 10,682 um2 then. With 0.073 um2 more for each of the 17,032 scan

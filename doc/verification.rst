@@ -40,12 +40,11 @@ registers       reset values, strobes, W1C, SLVERR, channel orders, settings
                 written in mid-frame
 =============== ==============================================================
 
-The sign-off command's function checks pass on release 1.2's layout in its
-release run r32 (commit 6e95618) and the work tree's run r31 (commit
-2f7785a) with the same figures as in release
-1.1's release run r26 (commit c5a22d5) and the work tree's run r25: all twelve runs,
-99.5% of lines and 99.0% of branches covered, and 30 of 30 mutants caught over all modules and
-19 of 20 in control logic; they passed in the release run r22 (commit
+The sign-off command's function checks pass in run r35 (commit d5d8f4d)
+with the same figures as in release 1.1's release run r26 (commit c5a22d5)
+and the work tree's run r25: all twelve runs, 99.5% of lines and 99.0% of
+branches covered, and 30 of 30 mutants caught over all modules and 19 of
+20 in control logic; they passed in the release run r22 (commit
 5ef143b) with 29 of 30 and 19 of 20. The control survivor cannot change an
 output: the back-end sequencer's ``warp_start`` without a reset differs only
 in the first cycle of reset, whose readers are reset by the same signal. In
@@ -54,8 +53,8 @@ only a RAM's idle pins, unused reads or the order of words, or scan mode,
 and drew others in their place; mutants of release 1.1's holding logic,
 which change only what a macro sees while it is not selected, were of that
 kind, and the released testbench could not see them at any output. Release
-1.2 removes that logic. The rtl check of runs r31 and r32 rests on its random runs
-for the modules under ``[[retimed]]`` and notes 392 outputs and macro
+1.2 removes that logic. The rtl check of run r35 rests on its random runs
+for the modules under ``[[retimed]]`` and notes 389 outputs and macro
 inputs behind them that never changed in its random cycles; the proof of
 the routed netlist (section Registers that store their complement) covers
 them.
@@ -220,7 +219,7 @@ reason, and rest there on the check's random runs. For them the proof
 stands: ``make equiv-final``, a step of ``make signoff``, proves the routed
 netlist, ECOs included, equal to the RTL with the equivalence tool, the
 synthesis stages and the register record, and fails on anything short of
-a full proof (runs r31 and r32: 2,709 compare points, 16,758 flip-flops, 5,544 of
+a full proof (run r35: 2,709 compare points, 16,757 flip-flops, 4,247 of
 them storing the complement). CI proves the placed netlist the same way
 (``make equiv``). The sign-off's own equiv check compares the final
 netlist with the synthesized one, whose registers have the same polarity,

@@ -11,61 +11,62 @@ times: two abutted instances for each plane of a biplane C-arm.
 
 ![hydra_sme after routing](doc/images/hydra_sme_final.png)
 
-*hydra_sme after routing (`make picture-final` on run r31, release 1.2's
-layout in the work tree, which the release run r32 rebuilt as the same
-DEF): six
+*hydra_sme after routing (`make picture-final` on the layout of runs r34
+and r35, commit d5d8f4d): six
 line-buffer SRAMs and the two region SRAMs along the north edge, the read
 FIFO on the south edge beside the AXI4 pins, stream pins mirrored on the
 west and east edges, AXI4-Lite, clocks and scan on the north edge.*
 
 ## Status
 
-Release 1.2, an area recovery, is commit 6e95618, released by run r32:
-`make signoff` and `make handoff` on a clean checkout of that commit, and
-`signoff run signoff/hydra_sme.toml --release` on the layout they built
-(`runs/release.rst`, Release 1.2). It removes the registers that release
-1.1 put in front of the macros, lets synthesis store a register's
-complement where that saves an inverter, and places hold and repair cells
-only where their cause needs them (implementation plan, Release 1.2;
-`runs/eighth_signoff.rst`). The figures below come from run r32 unless
-named; r32 rebuilt the work tree's run r31 (commit 2f7785a) exactly, to the
-same final DEF and the same sign-off figures. Release 1.1, a power
+The design on main mends the AXI4-Lite slave's order: the slave offers
+its readies to one kind of access at a time, so that a read is answered
+within four lite_clk cycles of the edge that takes its address, whatever
+writes come beside or after it (interface specification, AXI4-Lite
+transfers). It is signed off on run r35, `make signoff` in the work tree
+on commit d5d8f4d, whose layout is that of run r34 (`runs/ninth_signoff.rst`).
+The figures below come from run r35 unless named. The design on main is
+not a release. Release 1.2, an area recovery, is commit 6e95618, released
+by run r32 (`runs/release.rst`, Release 1.2), and its slave can answer a
+read that it took beside a write after the bound. Release 1.1, a power
 recovery, is commit c5a22d5 (release run r26); release 1.0.1 is commit
 5faa64c (run r24).
 
-| figure | release 1.1 (run r26) | release 1.2 (run r32) | target of release 1.2 |
-|---|---|---|---|
-| placed cells | 85,661 | 74,651 | at most 75,000 |
-| standard-cell area, sign-off (without the 186.3 um2 of taps) | 13,908.2 um2 | 12,692.9 um2 | at most 13,000 um2 |
-| final utilization (the outline was sized for 53%) | 54.9% | 52.5% | outline unchanged |
-| hold cells | 4,515 | 3,000 | at most 3,015 |
-| block power (`power_mw`) | 35.96 mW | 35.12 mW | at most 35.96 mW |
-| standard cells (`power_mw` less `macro_power_mw`) | 14.34 mW | 13.51 mW | at most 14.11 mW |
-| nine macros (`macro_power_mw`) | 21.62 mW | 21.62 mW | |
-
-| power on the workload, TT | release 1.0.1 (run r24) | release 1.1 (run r26) | release 1.2 (run r32) | target of release 1.1 |
+| figure | release 1.1 (run r26) | release 1.2 (run r32) | main (run r35) | target of release 1.2 |
 |---|---|---|---|---|
-| block (`power_mw`) | 61.76 mW | 35.96 mW | 35.12 mW | at most 30.9 mW: **missed** |
-| nine macros (`macro_power_mw`) | 47.65 mW | 21.62 mW | 21.62 mW | at most 17.8 mW: **missed** |
-| of which the requirements' estimate, added by the sign-off | 17.80 mW | 17.80 mW | 17.80 mW | |
-| standard cells | 14.11 mW | 14.34 mW | 13.51 mW | at most 14.11 mW: met in release 1.2 |
+| placed cells | 85,661 | 74,651 | 74,635 | at most 75,000 |
+| standard-cell area, sign-off (without taps) | 13,908.2 um2 | 12,692.9 um2 | 12,658.1 um2 | at most 13,000 um2 |
+| final utilization (the outline was sized for 53%) | 54.9% | 52.5% | 52.5% | outline unchanged |
+| hold cells | 4,515 | 3,000 | 2,723 | at most 3,015 |
+| block power (`power_mw`) | 35.96 mW | 35.12 mW | 35.12 mW | at most 35.96 mW |
+| standard cells (`power_mw` less `macro_power_mw`) | 14.34 mW | 13.51 mW | 13.50 mW | at most 14.11 mW |
+| nine macros (`macro_power_mw`) | 21.62 mW | 21.62 mW | 21.62 mW | |
+
+| power on the workload, TT | release 1.0.1 (run r24) | release 1.1 (run r26) | release 1.2 (run r32) | main (run r35) | target of release 1.1 |
+|---|---|---|---|---|---|
+| block (`power_mw`) | 61.76 mW | 35.96 mW | 35.12 mW | 35.12 mW | at most 30.9 mW: **missed** |
+| nine macros (`macro_power_mw`) | 47.65 mW | 21.62 mW | 21.62 mW | 21.62 mW | at most 17.8 mW: **missed** |
+| of which the requirements' estimate, added by the sign-off | 17.80 mW | 17.80 mW | 17.80 mW | 17.80 mW | |
+| standard cells | 14.11 mW | 14.34 mW | 13.51 mW | 13.50 mW | at most 14.11 mW: met from release 1.2 |
 
 The sign-off adds the requirements' IR estimates for the macros, 17.8 mW
 in all, to their Liberty power, so release 1.1's macro target cannot be
 met by any design and its block target needs standard cells of 9.3 mW;
 `signoff/pending` lists the locked limit as misstating the requirements.
 
-`hydra_sme` is **signed off** as release 1.2 on run r32. `signoff run
-signoff/hydra_sme.toml --release` on the release layout ends in `SIGNOFF
-PASS` with 29 checks, the record compared against `runs/signoff.csv`, as
-does the block's whole run inside `make signoff`. `make signoff`'s proof of
-the routed netlist against the RTL (`make equiv-final`) passes, and `make
-handoff` packs 14 views of the layout. The project's own checks of that
-layout pass: clock trees with each macro clock pin against its input
-registers, scan shift through all eight chains, four-state reset,
-utilization and SLVT share, pin match, the Liberty views' accuracy, flat
-timing of the pair and the reset budget. Release 1.1 was signed off on
-run r26.
+`hydra_sme` is **signed off** on run r35: its whole run inside `make
+signoff` ends in `SIGNOFF PASS` with 29 checks, the record compared
+against `runs/signoff.csv`. `make signoff`'s proof of the routed netlist
+against the RTL (`make equiv-final`) passes, and `make handoff` packs 14
+views of the layout. The project's own checks of that layout pass: clock
+trees with each macro clock pin against its input registers, scan shift
+through all eight chains, four-state reset, utilization and SLVT share,
+pin match, the Liberty views' accuracy, flat timing of the pair and the
+reset budget. The AXI4-Lite order testbench (`make lite-order`) passes on
+the RTL. Setup at SS is met with +5.8 ps, on the core reset's paths to the
+AXI4 outputs, below the +10 ps that releases 1.1 and 1.2 kept
+(`runs/ninth_signoff.rst`). Release 1.2 was signed off on run r32 with the
+release bars, and release 1.1 on run r26.
 
 `hydra_pair` (596.916 x 199.260 um) is **not signed off**. Its whole
 sign-off run ends in `SIGNOFF OPEN` with only the slack check open (run r26
@@ -83,22 +84,22 @@ RTL freeze is declared at commit 1f12639, with a die of 289.818 x 181.980
 um and a core of 287.658 x 179.820 um (implementation plan, Size). Release
 1.1 changed the RTL after freeze for the reason of the block's sign-off
 power report, and release 1.2 takes that change out again for the reason of
-release 1.1's power report by macro. The table gives release 1.2's figures
-(release run r32).
+release 1.1's power report by macro. The table gives the figures of run
+r35.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | pixel rate | at least 266.6 Mpixel/s | 266.67 Mpixel/s | sign-off bench, workload run |
 | stream pass-through | at most 4 cycles | 3 cycles | sign-off bench |
 | region write-back after last pixel | at most 40,000 cycles | 18,858 cycles | sign-off bench |
-| setup at SS, 937.5 ps, 28 ps uncertainty, 5% OCV | at least +10 ps | +16.1 ps, both modes | sign-off |
-| hold at SS, TT and FF, 8 ps uncertainty | at least +5 ps | +5.1 ps at FF, worst of all corners and both modes | sign-off |
-| SLVT share | at most 35% of cells | 21.7% final | `make check-final` |
+| setup at SS, 937.5 ps, 28 ps uncertainty, 5% OCV | positive; releases 1.1 and 1.2 kept at least +10 ps | +5.8 ps, on core_rst_n to m_axi_arvalid (register paths +26.0 ps); the +10 ps is **missed** | sign-off |
+| hold at SS, TT and FF, 8 ps uncertainty | at least +5 ps | +6.5 ps at FF, worst of all corners and both modes | sign-off |
+| SLVT share | at most 35% of cells | 19.8% final | `make check-final` |
 | starting utilization | 53% | 52.5% final | `make check-final` |
-| placed cells | about 50,000 (plan corrected to about 80,000, implementation plan, Size); release 1.2: at most 75,000 | 74,651 final (N_HYP = 8) | sign-off placement |
-| insertion delay, both clocks | at most 350 ps | 258.9 ps core_clk, 255.8 ps lite_clk at SS (258.9 ps with the macro pins counted) | `make clock-tree` |
-| clock skew | within 80 ps | 29.9 ps across both clocks at SS; 72.9 ps with the macro pins, which stand 28 to 55 ps ahead of their input registers | `make clock-tree` |
-| static IR drop in the block | at most 2% per rail | VDD 0.85%, VSS 0.73% | sign-off |
+| placed cells | about 50,000 (plan corrected to about 80,000, implementation plan, Size); release 1.2: at most 75,000 | 74,635 final (N_HYP = 8) | sign-off placement |
+| insertion delay, both clocks | at most 350 ps | 265.7 ps core_clk, 256.2 ps lite_clk at SS (265.7 ps with the macro pins counted) | `make clock-tree` |
+| clock skew | within 80 ps | 22.3 ps across both clocks at SS; 70.4 ps with the macro pins, which stand 23 to 52 ps ahead of their input registers | `make clock-tree` |
+| static IR drop in the block | at most 2% per rail | VDD 0.56%, VSS 0.70% | sign-off |
 | static IR drop in the pair | at most 1% per rail | VDD 0.27%, VSS 0.21% | pair sign-off |
 | DRC and LVS | no marker beyond a stock block's | 0 markers, LVS clean, both levels | sign-off |
 | Liberty boundary timing against extracted | within 10 ps | 0 of 1,512 boundary paths beyond | `make liberty-accuracy` |
