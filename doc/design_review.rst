@@ -335,7 +335,7 @@ saved nothing, and release 1.2 removes it.
      - the polarity check after synthesis (310 registers at 348 output
        ports, synthesis of commit d5d8f4d); pin match passes in run r35,
        and Liberty accuracy (0 of 1,512 boundary slacks beyond 10 ps) and
-       flat pair timing pass in runs r31 and r32
+       flat pair timing pass in run r35
    * - DR-22
      - Removing the holding registers changes the chains. Chains 0 to 6
        lose 1,296 flip-flops between them, and each SDFH stage inverts, so

@@ -38,16 +38,16 @@ in the folder is committed.
    * - ``hydra_sme.gds``
      - layout merged with the kit's cells, with empty SRAM cells
      - ``make final``
-     - block sign-off (run r35) and pair sign-off (run r32)
+     - block and pair sign-off, run r35
    * - ``hydra_sme.lef``
      - abstract with outline, pins, M9 supply straps and obstructions
      - ``make final``
-     - ``make pin-match`` (run r35) and the pair's routing (run r32)
+     - ``make pin-match`` and the pair's routing, run r35
    * - ``hydra_sme_slow.lib``, ``hydra_sme_typical.lib``,
        ``hydra_sme_fast.lib``
      - timing models at SS, TT and FF, functional mode
      - ``make final``
-     - ``make liberty-accuracy``, run r32
+     - ``make liberty-accuracy``, run r35
    * - ``hydra_sme.v``
      - final netlist
      - ``make final``
@@ -58,7 +58,7 @@ in the folder is committed.
      - extracted parasitics
      - ``make final``
      - flat timing in ``make liberty-accuracy`` and ``make flat-pair``,
-       run r32
+       run r35
    * - ``hydra_sme_func.sdc``, ``hydra_sme_shift.sdc``
      - standalone constraints, one file for each mode
      - ``make handoff``
@@ -193,7 +193,7 @@ Checks of the views
      - every boundary slack of two abutted instances with the Liberty
        views within 10 ps of flat timing with the final netlist and SPEF,
        at SS, TT and FF
-     - 0 of 1,512 boundary slacks beyond (run r32)
+     - 0 of 1,512 boundary slacks beyond, worst 1.8 ps (run r35)
    * - ``make pin-match``
      - the pin-order file against the abstract, and every east stream and
        sideband pin against its west twin
@@ -205,9 +205,9 @@ Checks of the views
    * - pair sign-off
      - the whole sign-off run of ``hydra_pair`` on the block's abstract,
        Liberty views and GDS
-     - ``SIGNOFF OPEN`` (run r32). The pair's port budgets are open
+     - ``SIGNOFF OPEN`` (run r35). The pair's port budgets are open
        (design review, DR-13), and flat timing stands in (``make
-       flat-pair``, every endpoint passes, run r32)
+       flat-pair``, every endpoint passes, run r35)
    * - ``make check-final``
      - clock trees, scan shift through all eight chains and reset from an
        unknown state on the final netlist
@@ -389,7 +389,7 @@ The static IR-drop limit of 3% per rail is shared out between the levels:
 grid                   limit   measured
 ====================== ======= =============================================
 block, below the bumps 2%      VDD 0.56% (3.89 mV), VSS 0.70% (4.93 mV), run r35
-level above            1%      VDD 0.27% (1.87 mV), VSS 0.21%, ``hydra_pair``, run r32
+level above            1%      VDD 0.25% (1.77 mV), VSS 0.19%, ``hydra_pair``, run r35
 ====================== ======= =============================================
 
 The block's drop was computed with the supply fed at bumps on its M9
@@ -502,7 +502,8 @@ the first rising edge that comes at least this bound after it.
 The block's constraints keep 70 ps of each reset bound for the level
 above, and time the rest from the block's reset pin, with a
 BUFx2_ASAP7_75t_L driving the pin and 5 fF on each output. The block
-meets it with 16.6 ps to spare at SS (``make reset-budget``, run r32). The share
+meets it with 8.1 ps to spare at SS (``make reset-budget``, run r35), and
+the sign-off reads 5.8 ps. The share
 covers the level above's part of the path: from its reset port to the
 block's pin, and from the block's output pin to its own output port.
 
@@ -510,13 +511,13 @@ In the pair each reset port drives one BUFx12f for each instance, beside
 the port, and each branch runs 145 um to the instance pin on wide wires
 (0.16 um on M6 and M7, 0.12 um on M4 and M5). Every output leaves through
 a BUFx6f. With the block's Liberty view at SS, the pair's part of the
-worst path takes 66.96 ps of the 70 ps: 46.14 ps to the instance pin and
-20.82 ps from the instance's output pin to the port (``make reset-budget``,
-``runs/reset_budget_r31.rst``, which run r32 wrote again unchanged). Inside the pair the block's path
-takes 5.2 ps more than alone up to its synchronizer, on the slower edge of
-the branch, and 8.6 ps less at its output buffer, which drives the pair's
-buffer instead of 5 fF. Flat timing meets the bound by 26.95 ps at SS
-(run r32), and the pair's sign-off reads it at +16.6 ps with the block's
+worst path takes 68.00 ps of the 70 ps: 45.92 ps to the instance pin and
+22.08 ps from the instance's output pin to the port (``make reset-budget``,
+``runs/reset_budget_r35.rst``). Inside the pair the block's path
+takes 7.3 ps more than alone up to its synchronizer, on the slower edge of
+the branch, and 5.8 ps less at its output buffer, which drives the pair's
+buffer instead of 5 fF. Flat timing meets the bound by 13.74 ps at SS
+(run r35), and the pair's sign-off reads it at +16.6 ps with the block's
 Liberty view (run r26). That sign-off figure is low, since its extraction takes the
 wide branches for minimum-width wires (2.0 kOhm against 0.5 kOhm for each
 branch in run r26). ``lite_rst_n`` and the AXI4-Lite ready outputs are
@@ -531,7 +532,7 @@ meet two conditions at each pair's ``core_rst_n`` port:
   the port buffers were timed on that edge.
 - The fall reaches the port no later than it reaches the AXI4 slaves that
   share ARESETn, the frame-store socket among them, or later by at most
-  the pair's margin of 16.6 ps at SS. The bound counts from the pair's
+  the pair's margin of 13.7 ps at SS (flat, run r35). The bound counts from the pair's
   port, while a slave holds its own interface in reset from the moment
   the fall reaches it, so every picosecond that the pair's port lags
   comes off that margin.

@@ -92,9 +92,9 @@ pair_crowd      more than 32 qualifying pairs in both instances, so that
 =============== ==============================================================
 
 The five runs take 16 seconds together. A sign-off run of the pair's
-function checks with these runs covers 99.0% of lines and 97.9% of
-branches, and catches 30 of 30 mutants over all modules and 20 of 20 in
-control logic.
+whole sign-off run with these runs (run r35) covers 99.0% of lines and
+97.9% of branches, and catches 30 of 30 mutants over all modules and 19
+of 20 in control logic, one more of each being proved equivalent.
 
 Checks of the project's own
 ---------------------------
@@ -252,7 +252,7 @@ the pin: the wire beyond the pin and the wire into a load beyond it were
 lost. The flat figures of releases up to 1.0, and the Liberty views'
 accuracy measured against them, were taken so; release 1.0's reset path
 read +5.3 ps where the joined parasitics give +3.3 ps, and the views'
-worst difference was 5.1 ps where it is 2.4 ps now
+worst difference was 5.1 ps where the joined parasitics gave 2.4 ps
 (``runs/sixth_signoff.rst``). Flat timing now reads parasitics joined at
 each pin by ``scripts/stitch_spef.py``. Coupling capacitances of a joined
 block net are taken to ground, as the timer takes every coupling

@@ -34,4 +34,7 @@ command wrote them with ``--record``, against which later runs are checked. The 
   macro-power`` writes them.
 - ``macro_clocks_r25.rst``: each macro clock pin against its input registers, and the hold cells
   by endpoint beside release 1.0.1's.
+- ``eighth_signoff.rst``: release 1.2's area recovery, its before table and the runs r27 to r31.
+- ``ninth_signoff.rst``: the AXI4-Lite slave's order mended, its testbench, and the layout runs r33-first
+  to r35, with the reset paths to the AXI4 outputs and the pair's routing.
 - ``signoff_excerpts.rst``: lines of the sign-off reports behind the README.

@@ -56,3 +56,5 @@ r33-first,,signoff --only size slack clocks electrical (hydra_sme; work tree),8,
 r33-buffer,,eco (hydra_sme; work tree),8,,,,-4.6,,6.3,,,work tree between 98dab1f and bd44ba1: searches 12 deep found all 5 AXI4 outputs but remove_buffers refused the two buffers before port buffers (RSZ-0097); the flow's own routed view -4.6 ps on core_rst_n to m_axi_bready; not signed off; bd44ba1 bypasses them by hand
 r34-lock,bd44ba1,signoff (make signoff; hydra_sme; work tree; stopped),8,74635,,,5.8,,6.5,,,the block's whole run failed its lock check on tb/hydra_tb.sv (the order cases had been added to the locked block testbench) and was stopped with the pair steps; the layout is r34's
 r34,06074f0,signoff (make signoff; work tree),8,74635,12658.1,52.5,5.8,0.0,6.5,,0,hydra_sme: 28 checks pass and the record fails on excepted_endpoints 213 against 217 (all else within 2%); SIGNOFF FAIL; final check-final equiv-final (2709 points; 16757 flip-flops; 4247 complemented) and pin-match pass; setup +5.8 ps SS on core_rst_n to m_axi_arvalid; hold +6.5 ps FF; 35.12 mW; IR VDD 0.56% VSS 0.70%; 2723 hold cells; the pair's routing stopped on one Rect Only marker on M7 at u_east core_rst_n so its later steps failed
+r35,d5d8f4d,signoff (make signoff; work tree),8,74635,12658.1,52.5,5.8,0.0,6.5,,0,9 of 10 steps pass in 132 min beside make handoff; hydra_sme SIGNOFF PASS 29 checks with the record (figures equal to r34's); 35.12 mW (macros 21.62; standard cells 13.50); IR VDD 0.56% VSS 0.70%; 2723 hold cells; equiv-final pass (2709 points; 16757 flip-flops; 4247 complemented); check-final (19536 scan checks) pin-match liberty-accuracy (0 of 1512 beyond; worst 1.8 ps) flat-pair (setup +1.5 ps SS; hold +9.4 ps FF) and reset-budget (pair's part 68.00 ps; flat +13.74 ps) pass; make handoff PASS 14 views (layout 2f5e18b95bb8)
+r35-pair,d5d8f4d,signoff (hydra_pair),8,,128.6,,-259.8,,-293.2,,0,SIGNOFF OPEN hydra_pair with 28 checks passed and the record; only the two tool rows are open (signoff 1.6d); pair routing 0 violations after one extra round; IR VDD 0.25% VSS 0.19%; 70.35 mW; mutants 30 of 30 and 19 of 20

@@ -1,6 +1,57 @@
 Sign-off excerpts
 =================
 
+Run r35
+-------
+
+Lines of the sign-off command's reports from run r35, ``make signoff`` in
+the work tree on commit d5d8f4d, on the layout with the AXI4-Lite order
+mended (``ninth_signoff.rst``).
+
+Block, whole run in ``make signoff``::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 108 s
+    PASS  coverage     3 of 3 items passed, 251 s
+    PASS  equiv        6 of 6 items passed, 258 s
+    PASS  lvs          7 of 7 items passed, 743 s
+    PASS  slack        42 of 42 items passed, 1246 s
+    PASS  gatesim      24 of 24 items passed, 1570 s
+    PASS  mutants      2 of 2 items passed, 1575 s
+    PASS  drc          3 of 3 items passed, 1711 s
+    PASS  power        4 of 4 items passed, 1975 s
+    PASS  clocks       16 of 16 items passed, 2385 s
+    PASS  ir           2 of 2 items passed, 2502 s
+    PASS  routing      6 of 6 items passed, 2606 s
+    PASS  rtl          7 of 7 items passed, 3235 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hydra_sme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Block, worst slacks, IR drop and power::
+
+    output_setup/func/SS: 0.005766 ns (at least 0), core_rst_n to m_axi_arvalid
+    setup/func/SS: 0.025977 ns (at least 0), u_pairing.u_length_angle.step[3]$_DFFE_PP_/QN to u_pairing.u_length_angle.vector_x[17]$_DFF_P_/D
+    hold/func/SS: 0.016001 ns (at least 0), scan_in[7] to u_csr.u_lite_slave.req_wdata[4]$_DFF_P_/SI
+    hold/func/FF: 0.006514 ns (at least 0), scan_in[7] to u_csr.u_lite_slave.req_wdata[4]$_DFF_P_/SI
+    setup/shift/SS: 5.6525 ns (at least 0), s_axil_awvalid to u_csr.u_lite_slave.awready$_DFF_P_/D
+    hold/shift/FF: 0.006514 ns (at least 0), scan_in[7] to u_csr.u_lite_slave.req_wdata[4]$_DFF_P_/SI
+    drop/VDD: 0.55614 % (at most 2), 3.89 mV at clkbuf_leaf_116_core_clk (240.894, 143.37)
+    drop/VSS: 0.70371 % (at most 2), 4.93 mV at u_warp.u_fifo_ram.u_macro (182.488, 17.664)
+    total: 35.12 mW on the run test=workload, mode func, corner TT
+
+Routed netlist against the RTL (``make equiv-final`` in ``make signoff``)::
+
+    equivalence: pass, 2709 compare points, 16757 flip-flops paired with the register record, 4247 of them storing the complement
+
+Pair, whole run in ``make signoff``::
+
+    OPEN  slack        27 of 36 items passed, 55 s
+    PASS  ir           2 of 2 items passed, 930 s
+    PASS  mutants      2 of 2 items passed, 1019 s
+    PASS  lvs          7 of 7 items passed, 1328 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF OPEN hydra_pair (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, goals, faults
+
 Release 1.2
 -----------
 

@@ -69,9 +69,9 @@ AXI4 outputs, below the +10 ps that releases 1.1 and 1.2 kept
 release bars, and release 1.1 on run r26.
 
 `hydra_pair` (596.916 x 199.260 um) is **not signed off**. Its whole
-sign-off run ends in `SIGNOFF OPEN` with only the slack check open (run r26
-on release 1.1; run r32 on release 1.2, 28 checks passed with the record,
-and 70.36 mW against 72.04 mW). Its failing items are the
+sign-off run ends in `SIGNOFF OPEN` with only the slack check open (run
+r35, 28 checks passed with the record, 70.35 mW; as in runs r26 of release
+1.1 and r32 of release 1.2). Its failing items are the
 output setup items of mode func and the input hold items of both modes, at
 every corner; two rows of `signoff/pending` list them as a fault of the
 command: the pair's port budgets count from the clock port instead of the
@@ -100,16 +100,16 @@ r35.
 | insertion delay, both clocks | at most 350 ps | 265.7 ps core_clk, 256.2 ps lite_clk at SS (265.7 ps with the macro pins counted) | `make clock-tree` |
 | clock skew | within 80 ps | 22.3 ps across both clocks at SS; 70.4 ps with the macro pins, which stand 23 to 52 ps ahead of their input registers | `make clock-tree` |
 | static IR drop in the block | at most 2% per rail | VDD 0.56%, VSS 0.70% | sign-off |
-| static IR drop in the pair | at most 1% per rail | VDD 0.27%, VSS 0.21% | pair sign-off |
+| static IR drop in the pair | at most 1% per rail | VDD 0.25%, VSS 0.19% | pair sign-off |
 | DRC and LVS | no marker beyond a stock block's | 0 markers, LVS clean, both levels | sign-off |
-| Liberty boundary timing against extracted | within 10 ps | 0 of 1,512 boundary paths beyond | `make liberty-accuracy` |
+| Liberty boundary timing against extracted | within 10 ps | 0 of 1,512 boundary paths beyond, worst 1.8 ps | `make liberty-accuracy` |
 | east pins mirror west pins, pin-order file | same offset, layer, order | 84 of 84 pairs, 649 pins as in the pin-order file | `make pin-match` |
-| pair timing, flat, every endpoint | slack at least 0 | setup +3.7 ps at SS, hold +8.5 ps at FF | `make flat-pair` |
-| reset assertion, pair's part of the bound | at most the block's share, 70 ps | 66.96 ps at SS (Liberty view); flat slack +26.95 ps | `make reset-budget` |
-| pair port budgets | from the block's register clock arrival | sign-off: -273 ps output setup, -289 ps input hold at SS, counted from the clock port (tool fault) | pair sign-off |
+| pair timing, flat, every endpoint | slack at least 0 | setup +1.5 ps at SS, hold +9.4 ps at FF | `make flat-pair` |
+| reset assertion, pair's part of the bound | at most the block's share, 70 ps | 68.00 ps at SS (Liberty view); flat slack +13.74 ps | `make reset-budget` |
+| pair port budgets | from the block's register clock arrival | sign-off: -260 ps output setup, -293 ps input hold at SS, counted from the clock port (tool fault) | pair sign-off |
 | coverage of lines and branches | at least 90% | 99.5% and 99.0% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| pair mutants caught | 85% of 30, 70% of 20 | 30 of 30 (one more proved equivalent), 20 of 20 | pair sign-off |
+| pair mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 (one more of each proved equivalent) | pair sign-off |
 
 The IR figure rests on an assumed bump map (integration notes, Power), and
 every figure that involves the SRAMs is an estimate, since their timing
@@ -139,17 +139,18 @@ The test command is
 
 which runs the reference model's unit tests, the sign-off command's
 design, bench, coverage and mutant checks of both levels, a four-state
-reset simulation, synthesis, floorplan and global placement of
+reset simulation, the AXI4-Lite order testbench, synthesis, floorplan and global placement of
 `hydra_sme`, the checks of the placed design and its floorplan,
 equivalence of the placed netlist with the RTL, and the early sign-off of
-both levels. It ends with a line `N passed, N failed` and took 12 minutes on 15 cores
-from a clean clone of commit b67c6dc, with 11 passed and 0 failed. `.ci/run`
+both levels. It ends with a line `N passed, N failed` and took 18 minutes on 15 cores
+from a clean clone of commit f4444a0, beside a sign-off run, with 12 passed and 0 failed. `.ci/run`
 installs what it needs and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make final` (GDS and views), `make check-final`
 (clock tree, scan shift and reset simulations of the final netlist,
-utilization and SLVT share), `make equiv`, `make equiv-final` (the routed
+utilization and SLVT share), `make lite-order` (the AXI4-Lite order testbench; `LITE_SLAVE=FILE` runs it
+on another slave), `make equiv`, `make equiv-final` (the routed
 netlist against the RTL), `make synth-same` (the RTL synthesized with every
 register storing its RTL value, for comparison), `make measure` (utilization and
 SLVT share of the placed block), `make picture-final` (the picture above),
@@ -170,7 +171,8 @@ the pair's sign-off being the one that cannot pass while its rows are open.
 Synthesis, layout, GDS and views took 5 minutes of it; the block's whole
 sign-off run took 47, most of them in its rtl check, which rests on random
 runs for the modules under `[[retimed]]` and ends last; the pair's steps
-took the rest.
+took the rest. Run r35, on a block already built and beside `make
+handoff`, took 132 minutes and likewise passed 9 of 10 steps.
 Each stage saves its database under `build/` and is redone only when the
 content of its inputs changes.
 
